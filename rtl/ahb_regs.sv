@@ -1,0 +1,447 @@
+// AHB-Lite register slave on hclk with its configuration, status and counters on clk
+module ahb_regs (
+  input  logic        hclk,
+  input  logic        hresetn,              // raw AHB reset, synchronized here
+  input  logic        clk,
+  input  logic        rst_n,                // clk reset, already synchronized
+  input  logic        test_mode,
+  input  logic        scan_en,
+
+  // AHB-Lite, address bits above 11 are decoded by the interconnect
+  input  logic        hsel,
+  input  logic [11:0] haddr,
+  input  logic [1:0]  htrans,
+  input  logic        hwrite,
+  input  logic [2:0]  hsize,
+  input  logic [4:0]  hwdata,               // no register field lies above bit 4
+  input  logic        hready,
+  output logic        hreadyout,
+  output logic [31:0] hrdata,
+  output logic        hresp,
+
+  // Events and status on clk
+  input  logic [23:0] count_add,            // counter n at [2n+1:2n], from DEMAND_HITS on
+  input  logic        error_valid,
+  input  logic [29:0] error_line,
+  input  logic        error_kind,           // 0 parity, 1 fill error
+  input  logic        status_ready,
+  input  logic        status_init,
+  input  logic        status_drain,
+  input  logic        status_mbist_busy,
+  input  logic [4:0]  status_mq_occupancy,
+  input  logic [3:0]  status_pf_entries,
+
+  // Configuration on clk
+  output logic        cfg_pf_enable,
+  output logic        cfg_dbp_enable,
+  output logic [3:0]  cfg_dead_threshold,
+  output logic [3:0]  cfg_issue_interval,
+  output logic [2:0]  cfg_bank_cap,
+  output logic        cfg_inject_arm,
+  output logic [3:0]  cfg_inject_way,
+  input  logic        inject_done
+);
+
+  localparam int COUNTERS = 12;
+  localparam logic [31:0] ID_VALUE = 32'h5046_4501;
+  localparam logic [1:0] HTRANS_NONSEQ = 2'b10;
+  localparam logic [1:0] HTRANS_SEQ = 2'b11;
+  localparam logic [2:0] HSIZE_WORD = 3'b010;
+  localparam logic [3:0] CLK_DOWN_LIMIT = 4'd15;
+
+  // Word addresses (byte address divided by 4)
+  localparam logic [9:0] WORD_ID = 10'h000;
+  localparam logic [9:0] WORD_CLK_UP = 10'h001;
+  localparam logic [4:0] WORD_CTRL = 5'h04;
+  localparam logic [4:0] WORD_ISSUE_INTERVAL = 5'h05;
+  localparam logic [4:0] WORD_BANK_CAP = 5'h06;
+  localparam logic [4:0] WORD_DEAD_THRESHOLD = 5'h07;
+  localparam logic [4:0] WORD_STATUS = 5'h08;
+  localparam logic [4:0] WORD_FIRST_COUNTER = 5'h0C;
+  localparam logic [4:0] WORD_LAST_COUNTER = 5'h17;
+  localparam logic [4:0] WORD_ERROR_LOG = 5'h18;
+  localparam logic [4:0] WORD_ERROR_INJECT = 5'h19;
+  localparam logic [4:0] WORD_COUNTER_CLEAR = 5'h1B;
+
+  typedef enum logic [2:0] {
+    AHB_IDLE         = 3'd0,
+    AHB_ERROR_FIRST  = 3'd1,
+    AHB_ERROR_SECOND = 3'd2,
+    AHB_CROSS_START  = 3'd3,
+    AHB_CROSS_WAIT   = 3'd4
+  } ahb_state_t;
+
+  // hclk side
+  logic        hrst_n;
+  logic        ack_sync;
+  logic        clk_up_sync;
+  ahb_state_t  ahb_state;
+  logic        transfer;
+  logic        bad_access;
+  logic [9:0]  word;
+  logic        clk_register;
+  logic [31:0] local_rdata;
+  logic [4:0]  access_index;
+  logic        access_write;
+  logic        raise;
+  logic        req;
+  logic [3:0]  clk_down_count;
+  logic        clk_down;
+  logic        hold_clk;
+  logic [4:0]  hold_index;
+  logic        hold_write;
+  logic [4:0]  hold_wdata;
+
+  // clk side
+  logic        req_sync;
+  logic        clk_up;
+  logic        capture;
+  logic        capture_clk;
+  logic [4:0]  request_index;
+  logic        request_write;
+  logic [4:0]  request_wdata;
+  logic        execute;
+  logic        write_strobe;
+  logic        ack;
+  logic [31:0] read_value;
+  logic        read_clk;
+  logic [31:0] read_hold;
+  logic        clear_pulse;
+  logic [1:0]  ctrl;
+  logic [12:0] status_sample;
+  logic [23:0] count_add_q;
+  logic [31:0] counter [COUNTERS];
+  logic [3:0]  counter_select;
+  logic        log_enable;
+  logic        log_clk;
+  logic [31:0] error_log;
+
+  // HCLK RESET AND CROSSINGS
+  reset_sync u_hreset_sync (
+    .clk       (hclk),
+    .rst_in_n  (hresetn),
+    .test_mode (test_mode),
+    .rst_out_n (hrst_n)
+  );
+
+  sync_2ff #(
+    .WIDTH (1)
+  ) u_ack_sync (
+    .clk (hclk),
+    .d   (ack),
+    .q   (ack_sync)
+  );
+
+  sync_2ff #(
+    .WIDTH (1)
+  ) u_clk_up_sync (
+    .clk (hclk),
+    .d   (clk_up),
+    .q   (clk_up_sync)
+  );
+
+  // ADDRESS PHASE DECODE
+  assign transfer = hsel & hready & ((htrans == HTRANS_NONSEQ) | (htrans == HTRANS_SEQ));
+  assign bad_access = (hsize != HSIZE_WORD) | (haddr[1:0] != 2'b00);
+  assign word = haddr[11:2];
+
+  always_comb begin
+    clk_register = 1'b0;
+    if (word[9:5] == 5'd0) begin
+      case (word[4:0])
+        WORD_CTRL,
+        WORD_ISSUE_INTERVAL,
+        WORD_BANK_CAP,
+        WORD_DEAD_THRESHOLD,
+        WORD_STATUS,
+        WORD_ERROR_LOG,
+        WORD_ERROR_INJECT,
+        WORD_COUNTER_CLEAR: clk_register = 1'b1;
+        default:            clk_register = (word[4:0] >= WORD_FIRST_COUNTER) && (word[4:0] <= WORD_LAST_COUNTER);
+      endcase
+    end
+  end
+
+  always_comb begin
+    if (word == WORD_ID) begin
+      local_rdata = ID_VALUE;
+    end else if (word == WORD_CLK_UP) begin
+      local_rdata = {31'd0, clk_up_sync};
+    end else begin
+      local_rdata = 32'd0;
+    end
+  end
+
+  // AHB STATE MACHINE
+  assign raise = hrst_n & (ahb_state == AHB_CROSS_START) & clk_up_sync & ~req & ~ack_sync;
+
+  // hreadyout stays low while the slave is in reset, two hclk cycles past hresetn, so no
+  // transfer is taken before the logic behind the port runs.
+  always_ff @(posedge hclk) begin
+    if (!hrst_n) begin
+      ahb_state <= AHB_IDLE;
+      hreadyout <= 1'b0;
+      hresp <= 1'b0;
+      hrdata <= 32'd0;
+    end else begin
+      case (ahb_state)
+        AHB_IDLE,
+        AHB_ERROR_SECOND: begin
+          ahb_state <= AHB_IDLE;
+          hreadyout <= 1'b1;
+          hresp <= 1'b0;
+          if (transfer) begin
+            if (bad_access || (clk_register && !clk_up_sync)) begin
+              ahb_state <= AHB_ERROR_FIRST;
+              hreadyout <= 1'b0;
+              hresp <= 1'b1;
+            end else if (clk_register) begin
+              ahb_state <= AHB_CROSS_START;
+              hreadyout <= 1'b0;
+            end else if (!hwrite) begin
+              hrdata <= local_rdata;
+            end
+          end
+        end
+
+        AHB_ERROR_FIRST: begin
+          ahb_state <= AHB_ERROR_SECOND;
+          hreadyout <= 1'b1;
+        end
+
+        AHB_CROSS_START: begin
+          if (!clk_up_sync) begin
+            ahb_state <= AHB_ERROR_FIRST;
+            hresp <= 1'b1;
+          end else if (raise) begin
+            ahb_state <= AHB_CROSS_WAIT;
+          end
+        end
+
+        AHB_CROSS_WAIT: begin
+          if (ack_sync) begin
+            ahb_state <= AHB_IDLE;
+            hreadyout <= 1'b1;
+            if (!access_write) begin
+              hrdata <= read_hold;
+            end
+          end else if (clk_down) begin
+            ahb_state <= AHB_ERROR_FIRST;
+            hresp <= 1'b1;
+          end
+        end
+
+        default: begin
+          ahb_state <= AHB_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (transfer && (ahb_state == AHB_IDLE || ahb_state == AHB_ERROR_SECOND)) begin
+      access_index <= haddr[6:2];
+      access_write <= hwrite;
+    end
+  end
+
+  // REQUEST TO CLK
+  // A request is given up only after clk_up has read low for 16 hclk cycles. A shorter low
+  // reading can be a reset that ended before the request reached clk, which may still be
+  // served, so the answer waits for the clk side.
+  always_ff @(posedge hclk) begin
+    if (!hrst_n || clk_up_sync) begin
+      clk_down_count <= 4'd0;
+    end else if (clk_down_count != CLK_DOWN_LIMIT) begin
+      clk_down_count <= clk_down_count + 4'd1;
+    end
+  end
+
+  assign clk_down = ~clk_up_sync & (clk_down_count == CLK_DOWN_LIMIT);
+
+  // req has no reset: a transfer in flight when hresetn asserts runs to its end, and the
+  // holding registers keep their values, so the clk side never writes a reset value. At
+  // power-up the clk side stays down while req is high, and clk_down then clears req.
+  always_ff @(posedge hclk) begin
+    if (raise) begin
+      req <= 1'b1;
+    end else if (ack_sync || clk_down) begin
+      req <= 1'b0;
+    end
+  end
+
+  clock_gate u_hold_gate (
+    .clk         (hclk),
+    .enable      (raise),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_index <= access_index;
+    hold_write <= access_write;
+    hold_wdata <= hwdata;
+  end
+
+  // CLK SIDE OF THE HANDSHAKE
+  sync_2ff #(
+    .WIDTH (1)
+  ) u_req_sync (
+    .clk (clk),
+    .d   (req),
+    .q   (req_sync)
+  );
+
+  // clk_up rises only once the request line is seen low, so a request left over from before
+  // a reset of clk is never served.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clk_up <= 1'b0;
+    end else if (!req_sync) begin
+      clk_up <= 1'b1;
+    end
+  end
+
+  assign capture = clk_up & req_sync & ~ack & ~execute;
+
+  clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (capture),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    request_index <= hold_index;
+    request_write <= hold_write;
+    request_wdata <= hold_wdata;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      execute <= 1'b0;
+      ack <= 1'b0;
+    end else begin
+      execute <= capture;
+      if (execute) begin
+        ack <= 1'b1;
+      end else if (!req_sync) begin
+        ack <= 1'b0;
+      end
+    end
+  end
+
+  assign write_strobe = execute & request_write;
+
+  // CONFIGURATION
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ctrl <= 2'b11;
+      cfg_issue_interval <= 4'd8;
+      cfg_bank_cap <= 3'd2;
+      cfg_dead_threshold <= 4'd8;
+      cfg_inject_arm <= 1'b0;
+      cfg_inject_way <= 4'd0;
+      clear_pulse <= 1'b0;
+    end else begin
+      clear_pulse <= write_strobe & (request_index == WORD_COUNTER_CLEAR);
+      if (write_strobe && request_index == WORD_CTRL) begin
+        ctrl <= request_wdata[1:0];
+      end
+      if (write_strobe && request_index == WORD_ISSUE_INTERVAL) begin
+        cfg_issue_interval <= request_wdata[3:0];
+      end
+      if (write_strobe && request_index == WORD_BANK_CAP) begin
+        cfg_bank_cap <= request_wdata[2:0];
+      end
+      if (write_strobe && request_index == WORD_DEAD_THRESHOLD) begin
+        cfg_dead_threshold <= request_wdata[3:0];
+      end
+      // A write in the cycle of inject_done arms a new injection.
+      if (write_strobe && request_index == WORD_ERROR_INJECT) begin
+        cfg_inject_arm <= request_wdata[0];
+        cfg_inject_way <= request_wdata[4:1];
+      end else if (inject_done) begin
+        cfg_inject_arm <= 1'b0;
+      end
+    end
+  end
+
+  assign cfg_pf_enable = ctrl[0];
+  assign cfg_dbp_enable = ctrl[1];
+
+  // STATUS
+  always_ff @(posedge clk) begin
+    status_sample <= {status_pf_entries, status_mq_occupancy, status_mbist_busy, status_drain, status_init, status_ready};
+  end
+
+  // EVENT COUNTERS
+  // Events are registered once before the add. A clear keeps the events of its own cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_add_q <= 24'd0;
+      for (int n = 0; n < COUNTERS; n++) begin
+        counter[n] <= 32'd0;
+      end
+    end else begin
+      count_add_q <= count_add;
+      for (int n = 0; n < COUNTERS; n++) begin
+        counter[n] <= (clear_pulse ? 32'd0 : counter[n]) + {30'd0, count_add_q[2*n +: 2]};
+      end
+    end
+  end
+
+  // ERROR LOG
+  assign log_enable = error_valid | clear_pulse | ~rst_n;
+
+  clock_gate u_log_gate (
+    .clk         (clk),
+    .enable      (log_enable),
+    .test_enable (scan_en),
+    .gated_clk   (log_clk)
+  );
+
+  always_ff @(posedge log_clk) begin
+    if (!rst_n) begin
+      error_log <= 32'd0;
+    end else if (error_valid) begin
+      error_log <= {1'b1, error_kind, error_line};
+    end else if (clear_pulse) begin
+      error_log <= 32'd0;
+    end
+  end
+
+  // READ DATA
+  assign counter_select = 4'(request_index - WORD_FIRST_COUNTER);
+
+  always_comb begin
+    case (request_index)
+      WORD_CTRL:           read_value = {30'd0, ctrl};
+      WORD_ISSUE_INTERVAL: read_value = {28'd0, cfg_issue_interval};
+      WORD_BANK_CAP:       read_value = {29'd0, cfg_bank_cap};
+      WORD_DEAD_THRESHOLD: read_value = {28'd0, cfg_dead_threshold};
+      WORD_STATUS:         read_value = {19'd0, status_sample};
+      WORD_ERROR_LOG:      read_value = error_log;
+      WORD_ERROR_INJECT:   read_value = {27'd0, cfg_inject_way, cfg_inject_arm};
+      default: begin
+        if ((request_index >= WORD_FIRST_COUNTER) && (request_index <= WORD_LAST_COUNTER)) begin
+          read_value = counter[counter_select];
+        end else begin
+          read_value = 32'd0;
+        end
+      end
+    endcase
+  end
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (execute & ~request_write),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_hold <= read_value;
+  end
+
+endmodule

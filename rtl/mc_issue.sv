@@ -1,0 +1,259 @@
+// Memory-controller requests and fills
+module mc_issue
+  import pfe_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic [3:0]               cfg_issue_interval,
+
+  // MEMORY CONTROLLER
+  output logic                     mc_req_valid,
+  input  logic                     mc_req_ready,
+  output logic [LINE_W-1:0]        mc_req_addr,
+  output logic                     mc_req_write,
+  output logic                     mc_req_prefetch,
+  output logic [MQ_W-1:0]          mc_req_tag,
+  input  logic                     mc_fill_valid,
+  output logic                     mc_fill_ready,
+  input  logic [MQ_W-1:0]          mc_fill_tag,
+  input  logic                     mc_fill_error,
+  input  logic                     mc_fill_idle,
+
+  // MISS QUEUE
+  input  logic [MQ_ENTRIES-1:0]    demand_waiting,
+  input  logic [MQ_ENTRIES-1:0]    prefetch_waiting,
+  input  logic [MQ_ENTRIES-1:0]    wb_waiting,
+  input  logic [MQ_ENTRIES-1:0]    wb_urgent,
+  output logic [MQ_W-1:0]          issue_read_entry,
+  input  logic [LINE_W-1:0]        issue_read_line,
+  input  logic [TAG_W-1:0]         issue_read_victim_tag,
+  output logic                     read_issue_valid,
+  output logic [MQ_W-1:0]          read_issue_entry,
+  output logic                     wb_load_valid,
+  output logic [MQ_W-1:0]          wb_load_entry,
+  output logic                     wb_done_valid,
+  output logic [MQ_W-1:0]          wb_done_entry,
+  output logic [MQ_W-1:0]          check_entry,
+  input  logic                     check_waiting,
+  input  logic [LINE_W-1:0]        check_line,
+  input  logic                     check_counted,
+  output logic                     fill_arrive_valid,
+  output logic [MQ_W-1:0]          fill_arrive_entry,
+
+  // BANK BUFFERS
+  input  logic                     pick_valid,
+  input  logic [MQ_W-1:0]          pick_entry,
+  output logic                     prefetch_issue_valid,
+  output logic [3:0]               prefetch_issue_bank,
+  output logic                     prefetch_fill_valid,
+  output logic [3:0]               prefetch_fill_bank,
+
+  // FILL COMPLETIONS TO THE TAG ARBITERS
+  output logic [1:0]               fill_push,
+  output logic [MQ_W-1:0]          fill_push_entry,
+  output logic                     fill_push_error,
+  output logic [SET_W-1:0]         fill_push_set,
+  input  logic [1:0]               fill_space,
+
+  // STALE FILLS
+  output logic                     discard_valid,
+  output logic [MQ_W-1:0]          discard_tag,
+  input  logic                     db_space,
+
+  output logic                     drain_busy,
+  output logic                     count_prefetch_issued,
+  output logic                     count_writeback,
+  output logic                     count_stale,
+  output logic                     idle
+);
+
+  logic [3:0]              since;           // cycles since the last accepted request
+  logic [3:0]              interval;
+  logic                    slot_open;
+  logic                    handshake;
+  logic                    choose_wb;
+  logic                    choose_read;
+  logic                    choose_prefetch;
+  logic [MQ_W-1:0]         choose_entry;
+  logic                    choice_wb;
+  logic                    choice_read;
+  logic                    choice_prefetch;
+  logic [MQ_W-1:0]         chosen;
+  logic                    choice_live;
+  logic                    load;
+  logic [MQ_W-1:0]         urgent_low;
+  logic [MQ_W-1:0]         demand_low;
+  logic [MQ_W-1:0]         wb_low;
+  logic [MQ_W-1:0]         start;           // round-robin start over entries
+
+  logic                    fill_valid_q;
+  logic [MQ_W-1:0]         fill_tag_q;
+  logic                    fill_error_q;
+  logic                    fill_stale_q;
+  logic                    fill_normal;
+
+  // First set bit at or after first, wrapping round. Two plain priority choices keep it shallow.
+  function automatic logic [MQ_W-1:0] next_index(input logic [MQ_ENTRIES-1:0] mask, input logic [MQ_W-1:0] first);
+    logic [MQ_ENTRIES-1:0] upper;
+    for (int e = 0; e < MQ_ENTRIES; e++) begin
+      upper[e] = mask[e] & (MQ_W'(e) >= first);
+    end
+    if (upper != '0) begin
+      return index16(lowest_onehot16(upper));
+    end
+    return index16(lowest_onehot16(mask));
+  endfunction
+
+  // ISSUE SLOT
+  // The next request is loaded one cycle before the interval ends, so accepted requests are exactly
+  // the interval apart while requests wait and the controller is ready.
+  assign interval = (cfg_issue_interval == 4'd0) ? 4'd1 : cfg_issue_interval;
+  assign handshake = mc_req_valid & mc_req_ready;
+  assign slot_open = mc_req_valid ? (handshake & (interval == 4'd1)) : (since >= interval - 4'd1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      since <= 4'd15;
+    end else if (handshake) begin
+      since <= 4'd1;
+    end else if (since != 4'd15) begin
+      since <= since + 4'd1;
+    end
+  end
+
+  // CHOICE
+  // A write-back that a demand waits for goes first, then demand reads, write-backs and prefetches.
+  // Within a class the search starts after the entry issued last, so no entry waits behind a stream
+  // of newer ones. The choice is registered and checked again when it is used, because its entry may
+  // have been loaded in the cycle it was made.
+  assign urgent_low = next_index(wb_urgent, start);
+  assign demand_low = next_index(demand_waiting, start);
+  assign wb_low = next_index(wb_waiting, start);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start <= '0;
+    end else if (load) begin
+      start <= chosen + MQ_W'(1);
+    end
+  end
+
+  always_comb begin
+    choose_wb = 1'b0;
+    choose_read = 1'b0;
+    choose_prefetch = 1'b0;
+    choose_entry = pick_entry;
+    if (wb_urgent != '0) begin
+      choose_wb = 1'b1;
+      choose_entry = urgent_low;
+    end else if (demand_waiting != '0) begin
+      choose_read = 1'b1;
+      choose_entry = demand_low;
+    end else if (wb_waiting != '0) begin
+      choose_wb = 1'b1;
+      choose_entry = wb_low;
+    end else if (pick_valid) begin
+      choose_prefetch = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      choice_wb <= 1'b0;
+      choice_read <= 1'b0;
+      choice_prefetch <= 1'b0;
+    end else begin
+      choice_wb <= choose_wb;
+      choice_read <= choose_read;
+      choice_prefetch <= choose_prefetch;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    chosen <= choose_entry;
+  end
+
+  assign choice_live = (choice_wb & wb_waiting[chosen])
+                     | (choice_read & demand_waiting[chosen])
+                     | (choice_prefetch & prefetch_waiting[chosen]);
+
+  assign load = slot_open & choice_live;
+  assign issue_read_entry = chosen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mc_req_valid <= 1'b0;
+      mc_req_addr <= '0;
+      mc_req_write <= 1'b0;
+      mc_req_prefetch <= 1'b0;
+      mc_req_tag <= '0;
+    end else if (load) begin
+      mc_req_valid <= 1'b1;
+      mc_req_addr <= choice_wb ? {issue_read_victim_tag, issue_read_line[8:0]} : issue_read_line;
+      mc_req_write <= choice_wb;
+      mc_req_prefetch <= choice_prefetch;
+      mc_req_tag <= chosen;
+    end else if (handshake) begin
+      mc_req_valid <= 1'b0;
+    end
+  end
+
+  assign read_issue_valid = load & ~choice_wb;
+  assign read_issue_entry = chosen;
+  assign wb_load_valid = load & choice_wb;
+  assign wb_load_entry = chosen;
+  assign wb_done_valid = handshake & mc_req_write;
+  assign wb_done_entry = mc_req_tag;
+
+  assign prefetch_issue_valid = load & choice_prefetch;
+  assign prefetch_issue_bank = line_dram_bank(issue_read_line);
+
+  assign count_prefetch_issued = prefetch_issue_valid;
+  assign count_writeback = wb_load_valid;
+
+  // FILL INPUT
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mc_fill_ready <= 1'b0;
+      fill_valid_q <= 1'b0;
+      drain_busy <= 1'b1;
+    end else begin
+      mc_fill_ready <= &fill_space & db_space;
+      fill_valid_q <= mc_fill_valid & mc_fill_ready;
+      if (mc_fill_idle) begin
+        drain_busy <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (mc_fill_valid && mc_fill_ready) begin
+      fill_tag_q <= mc_fill_tag;
+      fill_error_q <= mc_fill_error;
+      fill_stale_q <= drain_busy;
+    end
+  end
+
+  // FILL CHECK
+  // A fill taken during the drain, or for an entry that waits for none, is answered with a discard.
+  assign check_entry = fill_tag_q;
+  assign fill_normal = fill_valid_q & ~fill_stale_q & check_waiting;
+
+  assign fill_push[0] = fill_normal & (line_bank(check_line) == 1'b0);
+  assign fill_push[1] = fill_normal & (line_bank(check_line) == 1'b1);
+  assign fill_push_entry = fill_tag_q;
+  assign fill_push_error = fill_error_q;
+  assign fill_push_set = line_set(check_line);
+
+  assign fill_arrive_valid = fill_normal;
+  assign fill_arrive_entry = fill_tag_q;
+  assign prefetch_fill_valid = fill_normal & check_counted;
+  assign prefetch_fill_bank = line_dram_bank(check_line);
+
+  assign discard_valid = fill_valid_q & ~fill_normal;
+  assign discard_tag = fill_tag_q;
+  assign count_stale = discard_valid;
+
+  assign idle = ~mc_req_valid & ~fill_valid_q;
+
+endmodule
