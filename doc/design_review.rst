@@ -1,0 +1,370 @@
+WAZN-PFE design review
+======================
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. They worked concrete cases
+through it and reported the faults they could show. A second review of the
+revised plan followed. The changes made to the architecture after the reviews
+are listed last, each with the case that called for it. Each row gives the
+failing case, its severity, the fix or the reason for none, and the bench run
+(``test=...``) or Murphi model that covers it.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 29 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Demand A for line L is at C1 in cycle t, and a second demand or a
+       prefetch probe for L is at C1 in t+1. Both miss the miss-queue match,
+       because A allocates only at C5, so L gets two entries, two reads and
+       two ways. Five misses accepted while one entry is free reach C5 with
+       no entry.
+     - serious
+     - Same-set work is serialized by the interlock at C1, and the C1 match
+       covers every entry's line and victim line. A matching prefetch is
+       dropped, a matching demand merges or waits in the retry slot. A miss
+       that finds no entry at C4 changes nothing and retries, so no credit
+       is needed.
+     - Murphi pipeline model; ``test=hazards``
+   * - R2
+     - Demand X misses in set S and picks way 5. Its set write waits behind
+       a stream of lookups, and demand Z to S reads the old way 5 after X has
+       left the pipeline, so two fills target (S, 5).
+     - serious
+     - Every operation writes its own set at W, which has the port before
+       any lookup. The interlock keeps a younger lookup of S out of C1 until
+       that write is done.
+     - Murphi pipeline model; ``test=hazards``
+   * - R3
+     - Demand A evicts dirty line Y. Y's write-back waits behind prefetches,
+       a demand for Y misses, and its read reaches the controller first, so
+       stale data is returned.
+     - serious
+     - The entry keeps Y as its victim line until the write-back is issued.
+       A read of Y waits in a retry slot and raises the write-back above
+       demand reads. The controller keeps the order of requests to one
+       address.
+     - Murphi message model; ``test=hazards``
+   * - R4
+     - A fabric write hits a clean line whose reused bit and RRPV do not
+       change. No set write happens, the line stays clean, and the write is
+       lost at eviction.
+     - serious
+     - An operation writes its set whenever anything in it changes, and
+       clean to dirty is such a change. No update is ever dropped.
+     - ``test=hazards``; ``test=model`` (directed cases of the reference
+       model)
+   * - R5
+     - Sampled sets chosen by set index [2:0] = 0 lie inside line in region,
+       so only 4 of 32 offsets and 1,024 of 8,192 signatures ever train.
+     - serious
+     - Sampled sets are those with addr[13:11] = 0.
+     - reference model's sampler. The bench checks predictions only through
+       legal replacement, so it does not cover this at the ports.
+   * - R6
+     - With a prediction read on every lookup, each single-port counter
+       table is read in every cycle and updates never get the port.
+     - minor
+     - One counter cycle in eight is kept for updates. A lookup in that
+       cycle keeps the line's old predicted-dead bit.
+     - ``test=workload`` (full throughput with prediction on)
+   * - R7
+     - ``rst_n`` alone in mid-traffic: an old fill with tag 3 arrives after
+       the reset and matches a new entry 3, and ways left fill pending or
+       random after power-up are never repaired.
+     - serious
+     - An init walk clears every macro after ``rst_n`` with ready held low.
+       Fills from before the reset are discarded, counted and answered with
+       ``DISCARD`` until ``mc_fill_idle`` is seen (second review, case 5).
+     - ``test=reset_clk``; Murphi message model with a reset
+   * - R8
+     - MBIST started over the TAP during traffic switches the SRAM
+       multiplexers under live lookups. A TAP reset in mid-March leaves
+       words of all ones that pass parity and look dirty.
+     - serious
+     - MBIST start drains the pipelines and queues with ready low, and the
+       init walk runs when MBIST ends or stops.
+     - ``test=mbist``; ``test=reset_tck``
+   * - R9
+     - ``hresetn`` asserts while an AHB write to a ``clk``-domain register is
+       in the crossing, and the ``clk`` side writes the reset values of
+       address and data.
+     - minor
+     - The crossing completes or cancels a transfer in flight, and its
+       holding registers have no reset.
+     - ``test=reset_hclk``
+   * - R10
+     - The 288 feedthrough flops take ``rst_n``, so a reset of this slice
+       zeroes the GPU read-return bus passing through.
+     - minor
+     - The feedthrough flops have no reset.
+     - every bench run checks the feedthrough, ``test=reset_clk`` through
+       resets of ``clk``
+   * - R11
+     - The kit's Liberty already counts 2.52 mW per fakeram, and adding the
+       specification's 2.5 mW counts it twice. Over the tag row the macros
+       alone draw about 1.8 W/mm2, and with each bump taken as a single
+       source point the drop exceeds the limit of 2.4% at full load.
+     - serious
+     - Macro power is counted once, with a project check that each macro
+       meets the specification's figure. Bumps are modelled as pad
+       footprints on M9, and the straps over the tag row are widened. The
+       drop is derived in the specification (Sizes and margins).
+     - ``signoff`` ir at the first full pass; project check of each macro's
+       power
+   * - R12
+     - MBIST control and status flops on ``tck`` sit in the chains, but
+       ``tck`` is a separate clock in shift, so every ``tck`` bit in a chain
+       shifts wrongly.
+     - serious
+     - MBIST control and status live on ``clk``. Only the TAP stays on
+       ``tck``, out of the chains, held in Test-Logic-Reset in shift.
+     - scan shift simulation of every chain on the final netlist
+   * - R13
+     - ``tap_tdo`` launches on the falling edge, and an output delay of
+       20 ns counted from the rising edge leaves no time.
+     - minor
+     - The output delay of ``tap_tdo`` counts from the falling edge, with
+       its reason in the constraints.
+     - ``signoff`` timing in every mode
+   * - R14
+     - In shift, ``hclk``'s shallow tree launches into ``clk``'s deep tree,
+       so an ``hclk`` to ``clk`` link in a chain misses hold by about 85 ps.
+       Lockup latches were planned only from ``clk`` to ``hclk``.
+     - minor
+     - A lockup latch at every crossing between the two, in both
+       directions.
+     - ``signoff`` hold in shift mode; scan shift simulation
+   * - R15
+     - MX does not turn a fakeram's pins, which all lie on one vertical
+       edge. Counter tables side by side face each other's backs across a
+       4 um gap.
+     - minor
+     - Every macro faces the logic or a channel of at least 10 um. MX only
+       moves the read-data end.
+     - floorplan check script (macro orientation and channels)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 29 20
+
+   * - #
+     - failing case
+     - severity
+     - outcome
+     - covered by
+   * - S1
+     - Line L is dirty. Miss X in L's set enters C1 in cycle 1, and a read
+       of L in cycle 3 matches nothing. X evicts L at C4 and writes at C5,
+       and with the plan's forwarding the read misses and allocates. Demand
+       reads go before write-backs, so the read of L reaches memory before
+       L's write-back.
+     - serious
+     - Shown. Fixed by the same-set interlock: the read cannot enter C1 until
+       X has written the set, and it then matches X's victim line and waits
+       for the write-back. The suggested compare of victim lines against
+       younger requests is not needed, since no younger request of the set
+       is in flight.
+     - Murphi pipeline model; ``test=hazards``
+   * - S2
+     - With ``tck`` idle, synchronous TAP resets cannot act, so the MBIST
+       run level can come up set at power-up and start a test by itself.
+     - serious
+     - Shown. Every TAP flop, the MBIST run level included, resets
+       asynchronously from ``trst_n``.
+     - ``test=reset_tck`` (``trst_n`` with ``tck`` stopped)
+   * - S3
+     - A miss with a dirty victim needs two miss-queue entries but reserves
+       one. With 12 prefetches and three demands waiting the last credit is
+       taken, C5 needs two entries, and the bank hangs.
+     - serious
+     - Shown. One entry holds both the missed line and its victim line, the
+       C1 match covers both, and the entry is freed when the fill has
+       completed and the write-back has been issued.
+     - Murphi message model; ``test=hazards``
+   * - S4
+     - With the plan's bypass, request B one cycle behind A is in C4 when A
+       writes at C5, so B misses the forward and overwrites the set from its
+       old copy.
+     - serious
+     - Shown. The bypass is removed and the same-set interlock keeps B out
+       of C1 until A's write, rather than adding a forward into C4.
+     - Murphi pipeline model; ``test=hazards``
+   * - S5
+     - After a reset of ``clk`` an old fill can complete a new miss. The
+       4-bit tag has no room for an epoch bit, and no drain window has a
+       safe length.
+     - serious
+     - Shown. The controller's ``mc_fill_idle`` input ends the drain, and
+       ``fab_req_ready`` stays low until it is seen.
+     - ``test=reset_clk``; Murphi message model with a reset
+   * - S6
+     - Hits hold miss-queue credits from C1 to C5, so with prefetch active
+       they run short and demand throughput falls to 0.4 requests per cycle.
+     - serious
+     - Shown. Lookups take no credit. A miss that finds no entry changes no
+       state and retries from C1.
+     - ``test=full`` (hit throughput with 12 prefetches and two demand
+       misses outstanding)
+
+Model checking
+--------------
+
+The Murphi models of the miss-handling messages and of one bank's pipeline
+found these faults in the revised plan. Each is fixed in the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 29 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - A prefetch of L0 evicts dirty L1 into one entry. A demand for L1 waits
+       in the retry slot, re-enters after the write-back, finds no victim and
+       waits again. The fill of L0 arrives, but its completion is never
+       admitted, because nothing of the retry slot's set may enter C1.
+       Deadlock.
+     - serious
+     - A retry slot holds back demands and probes of its set, never fill
+       completions, which pass under the ordinary interlock.
+     - Murphi message model (liveness) and pipeline model (deadlock);
+       ``test=hazards``
+   * - M2
+     - A demand for L matches a fill-pending prefetch entry at C1. The fill
+       is taken, and its ``FILL_PREFETCH`` is queued at once, before the
+       demand merges at C5. The entry then frees, and the requester is never
+       answered.
+     - serious
+     - The fill command is sent by the fill-completion operation at its own
+       C4, after it has won the tag port. The interlock keeps that operation
+       behind the merging demand of the same set, so the command it sends is
+       already ``FILL_READ`` or ``FILL_WRITE``.
+     - Murphi message and pipeline models; ``test=hazards`` (demands racing
+       the prefetches of a region)
+   * - M3
+     - A bank has a demand in each of C1 to C5 while the miss queue is full.
+       They reach C4 one a cycle and each needs the retry slot, so the
+       second finds the single slot full and is lost.
+     - serious
+     - Four retry slots per bank, and a demand enters C1 only while the bank
+       has more free slots than demands in flight. Demands to one set leave
+       the slots in order.
+     - ``test=full`` (misses while the miss queue is full). Found by a
+       larger pipeline model that does not finish in five minutes, so no
+       model run covers the fix.
+   * - M4
+     - ``db_cmd_ready`` is low. Entry e's fill completes and e is freed while
+       its fill command still waits in the command FIFO. A new miss reuses
+       e, its fill replaces the data banks' beat of tag e, and the old
+       command then writes the new line into the old line's way.
+     - serious
+     - An entry is freed only once its fill command has been taken by the
+       data banks as well.
+     - Murphi message model; ``test=full`` (``db_cmd_ready`` held low)
+   * - M5
+     - A prefetch evicts dirty L1, and its ``VICTIM_READ`` waits in the
+       command FIFO. The write-back is requested first, and the controller
+       reads an empty write-back buffer.
+     - serious
+     - A write-back becomes eligible only when its ``VICTIM_READ`` has been
+       taken by the data banks.
+     - Murphi message model; ``test=full``
+   * - M6
+     - After a reset of ``clk`` an old fill is answered with ``DISCARD``,
+       which waits while ``db_cmd_ready`` is low. ``mc_fill_idle`` rises, the
+       drain ends and traffic resumes. A new read with the same tag fills,
+       and the old ``DISCARD`` then drops the new beat.
+     - serious
+     - The drain ends only when ``mc_fill_idle`` has been sampled high and
+       no ``DISCARD`` is left to send.
+     - Murphi message model; ``test=reset_clk``
+   * - M7
+     - Both banks reach C4 wanting the last free entry, and each sees it
+       free, so one allocation at C5 finds no entry.
+     - serious
+     - Entries are offered at C4 from registered offers. Bank 0 takes the
+       lowest offered entry, bank 1 the highest, and bank 1 is offered one
+       only if two are offered or bank 0 does not allocate.
+     - Murphi pipeline model; ``test=hazards`` (two banks missing in one
+       cycle)
+
+Changes after review
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 29 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Requests alternate banks and every hit writes its set. A bank's C1
+       lookups fall in cycles t, t+2, t+4, and the C5 write of the lookup in
+       t falls in t+4, the same cycle parity. The write takes the port, so
+       the bank cannot start a lookup every second cycle, and one request per
+       cycle fails.
+     - serious
+     - The set write moves to W, the cycle after C5, which falls between the
+       bank's lookups.
+     - ``test=workload`` (``accept_per_kcycle``)
+   * - C2
+     - A demand waits in a retry slot for a free entry under steady misses.
+       Every entry that is freed goes to a newer demand that reaches C4
+       first, so the waiting demand never gets one.
+     - serious
+     - While any retry slot waits for a free entry, a new demand or a probe
+       allocates only if two or more entries are free, and a demand from a
+       slot may take the last.
+     - ``test=full``; ``test=random``
+   * - C3
+     - Demand reads are issued lowest entry first. Under steady misses the
+       low entries are refilled and issued again and again, and a read in a
+       high entry waited 5,000 cycles in simulation.
+     - serious
+     - Within each class the issue unit starts its search after the entry it
+       loaded last and wraps round.
+     - ``test=random``; ``test=workload``
+   * - C4
+     - Entry e's write-back is taken at edge a and e is freed. A new miss
+       with a dirty victim reuses e, and its ``VICTIM_READ`` can reach the
+       data banks at edge a+2 and overwrite write-back buffer e before the
+       controller has read the old line.
+     - serious
+     - The controller must take a write-back's data before the second edge
+       after it took the request (interface document, Memory controller).
+     - testbench memory-controller model (write-back data taken at
+       acceptance)
+   * - C5
+     - A prefetch whose fill returns with an error is answered with
+       ``FILL_ERROR`` and requester ID 0. If the fabric also uses ID 0, the
+       data banks report the error to a requester whose read is fine.
+     - minor
+     - ID 0 is reserved for the block's own commands, and the fabric never
+       sends it.
+     - ``test=errors``
+   * - C6
+     - The data banks find a fabric write's data by requester ID, but the
+       commands for one ID do not come in acceptance order (a miss answers
+       after a later hit), so two outstanding writes of one ID are
+       ambiguous.
+     - minor
+     - The fabric keeps at most one request per requester ID outstanding.
+     - testbench fabric driver (no open ID is reused)

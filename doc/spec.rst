@@ -1,0 +1,1532 @@
+WAZN-PFE specification
+======================
+
+WAZN-PFE is the tag and memory-side prefetch engine of one system-cache slice
+in a client laptop SoC. The SoC has sixteen slices, two on each 16-bit
+LPDDR5X-7500 channel, and each slice runs on its channel controller's clock.
+The block holds the tags of a 512 KiB, 16-way cache with 64-byte lines, trains
+a row-region prefetcher on the demand stream, predicts dead blocks, and issues
+line reads and write-backs to its channel. The data lines live in the data
+banks, the east neighbor, which the block commands.
+
+The block is built flat in ASAP7 at 937.5 MHz, as one level named ``pfe``
+with top module ``pfe_top``. It is estimated at about 49,000 instances and has
+14 SRAM macros. What is seen at its ports and registers, and every ordering
+rule that verification needs, is given in the WAZN-PFE interface document;
+this document gives the design behind it and derives its sizes and margins.
+
+The region prefetcher follows the next-row scheme, the row confidence
+counters and the bank-indexed prefetch buffers of "ORAP: Optimized Row Access
+Prefetching for Rowhammer Mitigation" (Sections III-A, III-C, III-D and
+III-F). A memory-side request carries no instruction pointer, so the
+requester ID takes its place.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - module
+     - job
+   * - ``req_ingress``
+     - Fabric valid/ready with a two-entry skid buffer, the C0 register shared
+       by both banks, bank steering by address bit 6, and the dead-block
+       prediction request in the acceptance cycle.
+   * - ``tag_arbiter`` (x2)
+     - One tag-port operation per bank and cycle, by the priority below, with
+       the same-set interlock, four retry slots and the fill-completion queue.
+   * - ``tag_pipe`` (x2)
+     - The four tag macros of its bank, stages C1 to C5 and W, parity,
+       16-way compare, outcome, new set contents and the set write.
+   * - ``victim_select`` (x2)
+     - Victim choice and aging for one set.
+   * - ``miss_queue``
+     - 16 entries shared by demand misses and prefetches, each with its dirty
+       victim. Single-cycle match of a line against every entry's line and
+       victim line, two allocations per cycle.
+   * - ``bank_buffers``
+     - Per DRAM bank (16), the prefetch entries that wait to issue and the
+       count of prefetch reads outstanding, capped by ``BANK_CAP``.
+   * - ``mc_issue``
+     - Memory-controller requests by class and interval, fill checking and
+       the stale-fill drain.
+   * - ``db_command``
+     - Data-bank command FIFO, its credit, and the output register.
+   * - ``region_train``
+     - The active training regions in flops, their footprints and counters,
+       and the requester counters.
+   * - ``train_table``
+     - The training table (two macros) and its read-modify-write pipeline.
+   * - ``region_trigger``
+     - On a demand miss to a trained region, the confidence, the budget and
+       the footprint walk that sends prefetch candidates.
+   * - ``dbp_sampler``
+     - The dead-block sampler (one macro) and the counter updates it raises.
+   * - ``dbp_counters``
+     - Three skewed counter tables (three macros), prediction reads and the
+       update engine.
+   * - ``ahb_regs``
+     - AHB-Lite slave on ``hclk``, registers and counters on ``clk``, and the
+       crossing between them.
+   * - ``jtag_tap``
+     - IEEE 1149.1 TAP on ``tck``.
+   * - ``mbist_ctrl``
+     - The init walk, the drain before a test, March C- on all 14 macros and
+       the status, on ``clk``.
+   * - ``gpu_feedthrough``
+     - 288 flops on ``clk`` with no reset.
+   * - ``sram_256x128``, ``sram_64x256``, ``sram_256x32``
+     - Macro wrappers with the BIST multiplexer and the local compare.
+   * - ``clock_gate``, ``reset_sync``, ``sync_2ff``
+     - Wrappers of the kit's ICGx1, the reset synchronizer and the two-flop
+       synchronizer.
+
+Addresses and memories
+----------------------
+
+The address fields seen at the ports are listed in the interface document
+(Fabric requests). Inside, a line is ``line[29:0]`` = addr[35:6], the tag
+pipelines see a set as {tag bank, set in bank} = {addr[6], addr[14:7]}, and the
+training and dead-block units add these indices:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 46
+
+   * - index
+     - bits
+     - use
+   * - training-table set
+     - addr[19:11]
+     - 512 sets. Bit 8 (addr[19]) picks the macro, bits [7:0] the word.
+   * - region tag
+     - addr[35:20]
+     - 16 bits stored in the training entry
+   * - sampled access
+     - addr[13:11] = 0
+     - one tag set in eight, every line in region included
+   * - sampler set
+     - {addr[14], addr[10:7], addr[6]}
+     - 64 sampler sets
+   * - sampler partial tag
+     - addr[29:15]
+     - 15 bits
+   * - dead-block signature
+     - {requester ID, addr[10:6]}
+     - 13 bits, hashed three ways to 12-bit counter indices
+   * - requester index
+     - ID[7:4] xor ID[3:0]
+     - 16 requester confidence counters
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 28 48
+
+   * - memory
+     - macros
+     - organization
+   * - tag bank 0 and 1
+     - 4 x ``fakeram_256x128`` each
+     - 256 sets x 16 ways x 32 bits. Macro k holds ways 4k to 4k+3, way 4k in
+       bits [31:0]. The four are read and written as one 512-bit set.
+   * - training table
+     - 2 x ``fakeram_256x128``
+     - 512 sets x 2 ways x 64 bits. Way 0 in bits [63:0] of the word, way 1
+       in [127:64].
+   * - dead-block sampler
+     - 1 x ``fakeram7_64x256``
+     - 64 sets x 8 entries x 32 bits, entry e in bits [32e+31:32e]
+   * - dead-block counters
+     - 3 x ``fakeram7_256x32``
+     - 4,096 two-bit counters per table, 16 per word. Word = index[11:4],
+       counter c = index[3:0] in bits [2c+1:2c].
+
+The tag way entry is laid out so that an all-zero word is an invalid way with
+correct parity, which lets the init walk clear every macro by writing zeros.
+The same holds for the training and sampler entries. Each half-word of a tag
+entry has even parity.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - bits
+     - tag way entry
+   * - [14:0]
+     - tag[14:0]
+   * - [15]
+     - parity: the XOR of bits [15:0] is 0
+   * - [21:16]
+     - tag[20:15]
+   * - [23:22]
+     - state: 0 invalid, 1 fill pending, 2 clean, 3 dirty
+   * - [24]
+     - prefetched
+   * - [25]
+     - reused
+   * - [26]
+     - predicted dead
+   * - [29:27]
+     - re-reference value (RRPV), 0 to 7
+   * - [30]
+     - reserved, written 0
+   * - [31]
+     - parity: the XOR of bits [31:16] is 0
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - bits
+     - training-table entry
+   * - [15:0]
+     - region tag, addr[35:20]
+   * - [47:16]
+     - footprint, one bit per line in region
+   * - [51:48]
+     - issued counter
+   * - [55:52]
+     - useful counter
+   * - [56]
+     - valid
+   * - [57]
+     - MRU: 1 for the way of its set written last
+   * - [62:58]
+     - reserved, written 0
+   * - [63]
+     - parity: the XOR of all 64 bits is 0
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - bits
+     - sampler entry
+   * - [14:0]
+     - partial tag, addr[29:15]
+   * - [27:15]
+     - signature
+   * - [28]
+     - valid
+   * - [31:29]
+     - age, 0 newest and 7 oldest
+
+Every macro sits behind a wrapper (``sram_256x128``, ``sram_64x256``,
+``sram_256x32``) whose inputs come straight from flops. With ``bist_en`` high
+the wrapper gives the macro to MBIST and replicates the background bit on the
+write data. Its ``bist_fail`` flop is set one edge after a cycle with
+``bist_check`` high in which the read data differ from the expected
+background. The 64-word wrapper takes part in a test only at addresses below
+64. The instance inside is named ``u_macro``. The kit ships no behavioral
+model of ``fakeram7_64x256``, so the project keeps its own, with the kit's
+port list, a registered read and a write that replaces the word. The kit's
+models of the other two drive unknown read data after a cycle without
+``ce_in``, so no unit relies on read data holding.
+
+Tag pipeline
+------------
+
+Each tag bank has its own pipeline, and both share the ingress. Cycle n is
+the clock period that follows edge n, counted from the edge that accepts the
+request (edge 0), when nothing stalls it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 80
+
+   * - cycle
+     - stage
+     - work
+   * - -1
+     - accept
+     - ``fab_req_valid`` and ``fab_req_ready`` are high. The prediction
+       request (signature {ID, addr[10:6]}, bank) goes to ``dbp_counters``
+       straight from the port.
+   * - 0
+     - C0
+     - The request stands in the C0 register, or in the skid buffer while C0
+       is held. The arbiter of bank addr[6] decides which operation owns the
+       tag port in cycle 1.
+   * - 1
+     - C1
+     - SRAM address and enable from flops loaded at edge 1. The four macros
+       read the set. The line is compared with all 16 miss-queue entries, and
+       the result is registered at edge 2.
+   * - 2
+     - C2
+     - The 512 bits of read data are registered at edge 3.
+   * - 3
+     - C3
+     - Parity of every half-word, 16-way tag compare, victim candidate masks
+       and the largest RRPV. A new demand takes its prediction from the
+       bank's prediction FIFO.
+   * - 4
+     - C4
+     - Outcome (below), hit or victim way. The data-bank command is pushed
+       at edge 5, and the miss-queue allocation, merge or write-back
+       promotion is written at edge 5.
+   * - 5
+     - C5
+     - ``db_cmd_valid`` is high if the bank's command FIFO was empty. The
+       access event goes to training and the counter pulses are sent. The new
+       set contents are formed. A dirty victim's tag is written into its entry
+       and a failed demand into a retry slot at edge 6.
+   * - 6
+     - W
+     - The set write holds the tag port, if anything in the set changed. A
+       fill operation marks its entry's fill written at edge 7.
+
+The prediction for a demand returns in cycle 2, a cycle before C3 needs it.
+Each bank keeps the predictions in a FIFO of eight, and each new demand takes
+the next one at C3, so a demand held at C0 keeps its own prediction.
+
+The set write is one cycle after C5 for throughput. With requests alternating
+banks, each bank starts a lookup every second cycle, and a lookup in cycle t
+writes in cycle t+5, which falls between two lookups. A write in C5 would fall
+on the cycle of the bank's next lookup, and with every hit writing its set the
+port could not keep one request per cycle.
+
+Port priority and the interlock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank's arbiter decides in one cycle which operation owns the port in the
+next. The first ready operation of this list wins:
+
+1. the W write of the operation now in C5, which always gets the port;
+2. the head of the bank's fill-completion queue, when its set equals the set
+   of the demand at C0 or of a retry slot, or once it has been the head for
+   8 cycles;
+3. a retry slot whose wait condition has cleared (the oldest such slot);
+4. the demand at C0;
+5. the head of the fill-completion queue;
+6. a prefetch probe, granted through ``pf_ready``.
+
+An operation is ready only if all of these hold:
+
+- Same-set interlock: no operation of the bank in C1 to C5 has its set. W is
+  left out because its write lands at the edge before the new read.
+- A demand at C0 or a probe has no valid retry slot of the bank with its set.
+  Fill operations are not held by retry slots, which may wait for exactly
+  that fill.
+- A retry slot has no older valid slot of the bank with its set, so demands
+  to one set leave the slots in order.
+- A demand at C0 sees more free retry slots in its bank than new demands of
+  that bank in C1 to C5, so every demand in flight is sure of a slot.
+- The bank's data-bank command credit is present (below).
+- A probe needs ``traffic_hold`` low and a miss queue that is neither full nor
+  at the prefetch limit. It is held rather than dropped meanwhile.
+- Nothing is granted while the init walk runs.
+
+Work on one set is therefore serialized: every lookup reads a set that
+already holds the writes of all older operations on it, and no forwarding
+path or victim mask is needed. The cost is a wait of up to five cycles when
+one set is used back to back.
+
+Outcomes at C4
+~~~~~~~~~~~~~~
+
+For a demand, new or from a retry slot, the first row that applies decides:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - condition
+     - outcome
+   * - The line matches a prefetch entry whose fill is not yet written, and
+       the compare finds its fill-pending way.
+     - Merge. The entry becomes a demand entry with this requester and write
+       flag. The way gets reused 1, RRPV 0 and the prediction. No command is
+       sent now, since the fill command serves the requester. Counted as a
+       demand miss and a useful prefetch. The access event has hit and first
+       use set.
+   * - The line matches another entry whose fill is not yet written.
+     - Retry, waiting for that fill.
+   * - The line matches the dirty victim of an entry whose write-back has not
+       been taken.
+     - Retry, waiting for that write-back, which is promoted to the top
+       class.
+   * - A clean or dirty way with good parity has the tag.
+     - Hit. ``READ_HIT`` or ``WRITE_HIT``. The way gets reused 1, RRPV 0, the
+       prediction when known, and dirty on a write.
+   * - A victim exists and an entry is offered (with the reservation rule
+       below).
+     - Allocate. The victim way is written fill pending with the new tag,
+       RRPV 6, prefetched 0 and the prediction when known. ``VICTIM_READ`` if
+       the victim was dirty.
+   * - Otherwise (no entry, or every way fill pending).
+     - Retry, waiting for a free entry.
+
+A prefetch probe is dropped if its line matches any entry (line or pending
+victim) or any way of the set in any state. Otherwise it allocates only into
+an invalid or predicted-dead way, with an entry offered and the prefetch limit
+not reached: the way is written fill pending with prefetched 1, RRPV 7 and
+dead 0, and the entry has requester 0. Otherwise it is dropped.
+
+A fill-completion operation always writes. The way becomes clean, or dirty
+for a write entry. With a fill error the whole way is written as zeros. Its
+command is ``FILL_ERROR`` on an error, else ``FILL_PREFETCH``, ``FILL_WRITE``
+or ``FILL_READ`` by the entry's kind and write flag, with mq = entry and the
+entry's requester as id. A way that no longer holds the entry's fill-pending
+tag (only after a parity error) is rebuilt from the entry.
+
+Set writes and replacement
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each operation writes its own set at W whenever anything in the set changes:
+state, reused bit, RRPV, predicted-dead bit, aging, or a way with a parity
+error. There is no separate hint buffer, so no update is ever dropped, and
+clean to dirty is always written. The write rewrites all 512 bits. The dead
+bit is written on a hit and on a demand allocation when the prediction is
+known, and a prefetched line is inserted with dead 0.
+
+A way read with a parity error counts as invalid. The victim is the first of:
+
+1. an invalid way;
+2. a clean or dirty way predicted dead;
+3. the clean or dirty way with the largest RRPV.
+
+Ties go to the lowest way, and fill-pending ways are never victims. When the
+victim comes from the RRPV class and the largest RRPV is below 7, every clean
+and dirty way's RRPV is raised by 7 minus the largest in the same write
+(aging).
+
+Any operation that reads a set with parity errors writes the set with each
+erroneous way as zeros. ``PARITY_ERRORS`` advances once for the operation, and
+``ERROR_LOG`` records the operation's line. A demand that goes to retry or a
+probe that is dropped also writes, changing only the erroneous ways.
+``ERROR_INJECT`` inverts the low-half parity bit of the chosen way in the
+next set write of either bank (bank 0 when both write in one cycle).
+
+Retry slots
+~~~~~~~~~~~
+
+Each bank has four retry slots. One would not do: up to four demands of a bank
+can be in C1 to C4 when the first of them fails, and a failed demand must not
+be lost. The admission rule above keeps a slot for every demand in flight, and
+with one slot waiting an alternating-bank stream still runs at one request
+per cycle.
+
+- A failed new demand takes the lowest free slot at edge 6 and is younger
+  than every slot already valid. A demand from a slot that fails again
+  returns to its own slot, so the age order never changes.
+- A slot waits for one of three conditions, taken every cycle from the miss
+  queue and registered: its entry's fill written (or the entry gone), its
+  entry's write-back taken (or the entry gone), or any free entry. The
+  re-entered demand repeats the whole lookup, so a stale condition costs only
+  a lookup.
+- A slot keeps the prediction taken on the first pass.
+- ``RETRIES`` counts every failed pass.
+
+Miss queue
+~~~~~~~~~~
+
+Lookups take no miss-queue credit. A miss that finds no entry or no victim
+changes nothing and retries. An entry holds the missed line, its way,
+requester, write flag, kind (demand or prefetch), and for a dirty victim the
+victim's tag, with the state of its read, fill and write-back.
+
+- The C1 match finds an entry whose line equals the request's line while its
+  fill has not been written, or whose victim line equals it while the
+  write-back has not been taken by the controller.
+- Allocation happens at edge 5. The offers are registered: an entry is
+  offered from the first cycle in which it is free, and an offered entry that
+  is not taken stays offered. Bank 0 takes the lowest offered entry and
+  bank 1 the highest. Bank 1 is offered an entry only if two are offered or
+  bank 0's C4 operation does not allocate.
+- At most 12 entries are prefetches, counted the same way. Bank 1 may take a
+  prefetch entry only while 10 or fewer are held (11 if bank 0 is not
+  allocating a prefetch).
+- Reservation: while any retry slot of either bank waits for a free entry, a
+  new demand or a probe may allocate only if two or more entries are offered,
+  and a demand from a slot may take the last one. Without it a waiting demand
+  lost every freed entry to newer demands that reached C4 first.
+- The victim's tag is written one edge after the allocation. The next lookup
+  of the set reaches C1 later still, and the write-back waits for its
+  ``VICTIM_READ``.
+- An entry is freed in the cycle after all of these hold: its
+  fill-completion write has passed W, its fill command has been taken by the
+  data banks, and its write-back, if any, has been taken by the controller.
+  The second condition keeps a reused tag's new fill from meeting the old
+  fill command still waiting in the FIFO under data-bank back-pressure.
+
+Demand and prefetch therefore never allocate one line, and a read of a line
+always reaches the memory controller after that line's write-back.
+
+Data-bank commands
+~~~~~~~~~~~~~~~~~~
+
+The command outputs come from one output register. Behind it each bank has a
+FIFO of eight commands, pushed at edge 5 from its C4, and the fill check has a
+FIFO of four ``DISCARD`` commands. A command goes straight into the output
+register when its FIFO is empty and the register is free, so an uncontended
+command is presented in C5. The banks take turns when both have a command, and
+discards go when neither has one. A fill command is sent by the
+fill-completion operation at its own C4, after it has won the tag port, which
+keeps it behind any ``VICTIM_READ`` of the same way.
+
+A bank is granted its tag port only while its FIFO will hold 3 or fewer
+commands after the edge, which leaves room for its four operations in C1 to
+C4 and one grant, so no command is lost while ``db_cmd_ready`` is low.
+``mc_fill_ready`` needs 2 or fewer queued discards. A ``VICTIM_READ`` leaving
+the port releases its entry's write-back for issue, and a fill command leaving
+it is one of the conditions for freeing its entry.
+
+Fills
+~~~~~
+
+A fill is registered when taken and checked one cycle later. If the drain was
+running when it was taken, or the entry of its tag is not valid, issued and
+still without a fill, it is answered with ``DISCARD`` and counted in
+``STALE_FILLS``. Otherwise it joins the fill-completion queue (eight places)
+of the entry's bank. ``mc_fill_ready`` falls when either bank's queue has
+fewer than three free places or more than two discards wait. ``FILL_ERRORS``
+is counted when the fill operation reaches C5, and ``ERROR_LOG`` then records
+the entry's line. A dirty victim's write-back goes ahead after a fill error,
+because its data was read before the fill arrived.
+
+Issue unit and bank buffers
+---------------------------
+
+``mc_issue`` loads one request into its output register one cycle before the
+interval ends and holds it until taken, so requests that are taken are
+exactly ``ISSUE_INTERVAL`` cycles apart while requests wait. The load decision
+uses flops only, and ``mc_req_ready`` steers only the output register, which
+keeps the controller's ready input off the miss-queue flags. At an interval of
+1 the next request is therefore loaded while the output register may still
+hold one, and it waits in a next register, one request deep, already marked
+issued and counted. At larger intervals the next register stays empty. The
+classes, highest first:
+
+1. write-backs that a demand waits for;
+2. demand reads;
+3. other write-backs, each eligible once its ``VICTIM_READ`` has been taken
+   by the data banks;
+4. one prefetch read chosen by ``bank_buffers``.
+
+Within a class the search starts at the entry after the one loaded last and
+wraps round, so no entry waits behind newer ones. A lowest-entry-first choice
+starved one entry for 5,000 cycles in simulation. The choice is registered a
+cycle ahead and checked again when it is loaded.
+
+A read is marked issued, and a write-back sent, when it is loaded. A
+write-back counts as taken, which frees its entry and releases the demands
+waiting for it, at the handshake. ``PREFETCH_ISSUED`` and ``WRITEBACKS`` count
+at loading. A prefetch entry that a demand merged into before its read was
+loaded goes out as a demand read.
+
+``bank_buffers`` keeps, for each DRAM bank (addr[14:11]), the count of
+prefetch reads loaded whose fill has not yet arrived. A bank is eligible while
+it has a waiting prefetch entry and its count is below ``BANK_CAP``, so one
+busy DRAM bank cannot take the channel's whole prefetch share, as with the
+bank-indexed buffers of ORAP (Section III-F). The choice is round-robin over
+the eligible banks, starting after the bank last issued, then the first waiting
+entry of that bank at or after the entry issued last. It takes three cycles
+and restarts after each prefetch issue, so prefetch requests are at least
+five cycles apart, closer than the default interval of 8.
+
+The interval sets the channel's share. One x16 LPDDR5X-7500 channel moves
+7500 MT/s x 2 bytes = 15 GB/s, shared by two slices, which is 7.5 GB/s or
+117 million lines a second for one slice. At 937.5 MHz that is one line every
+937.5 / 117.2 = 8.0 cycles, the default interval.
+
+Region prefetcher
+-----------------
+
+The prefetcher learns which of a 2 KiB row-aligned region's 32 lines the
+demand stream touches, and replays that footprint when a later demand misses
+in the region. Like the next-row engine of ORAP (Sections III-A and III-B), it
+fires only on a demand miss, when the DRAM row is being opened anyway. Its
+confidence follows ORAP's pending-prefetch counters (Section III-C), kept for
+both the region and the requester (Section III-D), with the requester ID in
+place of the instruction pointer.
+
+Every unit clears its queues, pipelines, active regions and requester
+counters while the ``clk`` reset or the init walk is active. The training
+table and the sampler and counter macros are all zero after the init walk,
+which reads as invalid entries with good parity, an empty sampler and counters
+of 0.
+
+Training
+~~~~~~~~
+
+``region_train`` takes the access events of both banks (demand lookups only,
+one per bank at C5) into a queue of four entries. Room is judged from the
+occupancy at the start of the cycle: bank 0's event is taken if one place is
+free, bank 1's if one more is free, and an event not taken is dropped and
+counted in ``TRAIN_DROPS``.
+
+The head's region is compared with all valid active regions, and the update
+stage then handles one event a cycle:
+
+- Hit: the region's footprint bit for the line is set. On a first use the
+  region's useful counter is bumped.
+- Miss: a slot is allocated. A valid victim's region, footprint and counters
+  are pushed into a write-back buffer of two entries, and the new slot starts
+  with only the line's footprint bit, issued 0 and useful equal to the first
+  use. If the write-back buffer is full, the update stage waits. An event of
+  a region that the stage allocated in the previous cycle uses that slot.
+  The training table takes write-backs to one set only one every six cycles,
+  so a run of evictions into one set stalls the stage and the queue drops
+  events.
+- Every event with hit 0 (a demand miss) sends a trigger request in the next
+  cycle, carrying the line, the requester index, the region's footprint with
+  the line's bit set, its issued and useful counters and the requester's
+  counters, as they stood at the start of the cycle.
+
+There are ``TRAIN_REGIONS`` active slots, 16 by default and 8 to 24
+allowed. Each has a valid bit and a used bit. Touching a slot sets its
+used bit, and when that makes every used bit 1, all others are cleared. The
+victim is the lowest invalid slot, else the lowest slot with used 0, so a
+region leaves the active set after at most 2 x ``TRAIN_REGIONS`` allocations
+of other regions.
+
+Issued and useful counters are 4 bits. A bump adds 0 or 1 to each, and if
+either sum reaches 16 both sums lose 1 (not below 0), which keeps their
+difference when a counter saturates. Each prefetch that the trigger sends
+bumps the issued counter of its region's active slot two cycles later (lost if
+no slot holds the region, or if the slot is reallocated in that cycle) and the
+issued counter of its requester. A first use bumps the useful counters of its
+slot and of requester index ID[7:4] xor ID[3:0]. There are 16 requester
+entries.
+
+Training table
+~~~~~~~~~~~~~~
+
+``train_table`` serves the trigger's lookups and the write-backs of displaced
+regions, lookups first, one operation per set at a time, in admission order.
+An operation admitted in cycle a reads in a+1, compares in a+3, returns a
+lookup result in a+4, and writes in a+6. Nothing is admitted in a+5, when the
+write takes the port. A way is usable when it is valid with good parity, and
+an operation hits the usable way whose tag matches (way 0 first).
+
+A write-back that hits sums the stored and returned counters (5 bits each),
+halving both when either exceeds 15. The region is of low confidence when the
+issued sum is at least 4 and twice the useful sum is below it. The new
+footprint is the returned one for a low-confidence region, else the OR of
+both. A write-back that misses is written only if its footprint has at least
+two bits, into way 0 if unusable, else way 1 if unusable, else the way with
+MRU 0 (way 0 when both are equal). The written way gets MRU 1, and the other
+way of the word is rewritten with MRU 0, or as zeros if it was unusable. A
+lookup changes nothing.
+
+Trigger and footprint walk
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``region_trigger`` takes a trigger request when idle and stopped by nothing,
+and drops requests that arrive while it is busy. It looks the region up in the
+training table and, on a hit, computes:
+
+- candidates: the stored footprint without the active footprint (which holds
+  the missed line);
+- the region level from I = stored issued + active issued and U = stored
+  useful + active useful: 1 if I < 4 (untried), else 3 if 4U >= 3I, else 2 if
+  2U >= I, else 0;
+- the requester level from the requester's counters: 0 if its issued count is
+  below 4, otherwise as for the region;
+- the limit of outstanding prefetches, 2, 4, 8 or 16 for the larger level of
+  the two, 0 to 3;
+- the budget: the limit less the region's outstanding prefetches (active
+  issued less active useful, if positive), if positive.
+
+It then sends at most ``budget`` candidates, one a cycle while ``pf_ready`` is
+high, walking upward from the line after the miss and wrapping: candidate j
+is line in region (o + 1 + j) mod 32 for a miss at o. For example, with stored
+footprint lines 0 to 9, active footprint {2, 3, 4, 5, 6, 8}, a miss on 8 and
+level 3, the candidates 9, 0, 1 and 7 are sent in that order. The walk keeps no
+record of earlier walks, so a line sent again counts as issued again, and the
+outstanding bound is what limits it. A trigger request taken in cycle t
+gives its first candidate in cycle t+9, and a demand miss whose access event
+is in cycle c gives it in cycle c+12 when nothing waits ahead.
+
+The trigger stops, empties its output and returns to idle while prefetch is
+disabled in ``CTRL``, while MBIST holds traffic and during the init walk. A
+candidate otherwise stays on ``pf_valid`` until taken. Candidates enter the
+tag pipelines as prefetch probes at the lowest port priority, steered by
+address bit 6.
+
+Dead-block predictor
+--------------------
+
+A memory-side request has no program counter, so a line's signature is
+{requester ID, line in region}. The sampler watches the accesses of the
+sampled sets, and three tables of two-bit counters, indexed by skewed hashes
+of the signature, learn which signatures die without reuse. Every accepted
+demand reads its three counters.
+
+Sampler
+~~~~~~~
+
+An access event is sampled when addr[13:11] = 0. Sampled events enter a queue
+of four with the same room and drop rule as the training queue, and a drop is
+counted in ``DBP_UPDATE_DROPS``. One access takes six cycles: admission, port
+read, data registered, compare, assemble and port write. An access is admitted
+when no access is in its read, none is about to write, and none of the same
+sampler set is in flight, so accesses start at most every second cycle.
+
+The hit is the lowest valid entry whose partial tag matches. On a miss the
+victim is the lowest invalid entry, else the lowest entry of age 7, else entry
+0. With R the target's age (7 when it was invalid), every other valid entry
+younger than R ages by one, and the target is written with the access's
+partial tag and signature, valid and age 0. The ages of valid entries stay
+distinct. One cycle after the compare the sampler sends a counter update: on a
+hit, the hit entry's old signature counts down (live); on a miss with a valid
+victim, the victim's signature counts up (dead); a miss into an invalid entry
+sends nothing.
+
+Counters and hashes
+~~~~~~~~~~~~~~~~~~~
+
+For signature s[12:0], the three 12-bit indices are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 56 34
+
+   * - table
+     - index[11:0]
+     - signatures sharing a counter
+   * - 0
+     - {s12 ^ s11, s10, s9, s8, s7, s6, s5, s4, s3, s2, s1, s0}
+     - s and s ^ 0x1800
+   * - 1
+     - {s12, s11, s10, s9, s8, s7, s6, s5, s4, s3, s2, s1 ^ s0}
+     - s and s ^ 0x0003
+   * - 2
+     - {s4, s3, s2, s1, s0, s12, s11, s10 ^ s5, s9, s8, s7, s6}
+     - s and s ^ 0x0420
+
+Each hash maps exactly two signatures to an index, and the three pairs
+differ, so two signatures share a counter in at most one table. Test values
+(signature: indices 0, 1, 2): 0x0000: 0x000, 0x000, 0x000; 0x0001: 0x001,
+0x001, 0x080; 0x1FFF: 0x7FF, 0xFFE, 0xFEF; 0x0A5B: 0xA5B, 0x52C, 0xDA9.
+
+Prediction
+~~~~~~~~~~
+
+A phase counter runs 0 to 7, held at 0 during reset and the init walk and for
+one cycle after. A prediction request in cycle t returns in cycle t+3, always
+and in order:
+
+- with prediction disabled in ``CTRL``: known, live;
+- in phase 7 or during the init walk: unknown, so the line keeps its old
+  predicted-dead bit (one request in eight under back-to-back demand);
+- otherwise the three counters are read in t+1, and the line is predicted
+  dead when their sum (0 to 9) is at least ``DEAD_THRESHOLD`` as sampled in
+  t+2.
+
+Updates wait in a queue of four, and one that finds the queue full is dropped
+and counted in ``DBP_UPDATE_DROPS``. The update engine uses only cycles with no
+prediction read (phase 7, no request, or prediction disabled), outside the
+init walk. It takes one update at a time: it reads the three words in a free
+cycle, raises (dead) or lowers (live) each counter with saturation, and
+writes them back in the next free cycle if any changed. Under back-to-back
+demand one update that changes counters takes 16 cycles and one that changes
+nothing 8. A prediction read between an update's read and write sees the old
+counters.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 24 66
+
+   * - clock
+     - period
+     - domain
+   * - ``clk``
+     - 1.066667 ns, 10 ns in shift
+     - everything but the AHB slave and the TAP
+   * - ``hclk``
+     - 2.5 ns, 10 ns in shift
+     - AHB-Lite slave and its half of the register crossing
+   * - ``tck``
+     - 40 ns
+     - TAP, including the MBIST run level
+
+The three clocks are asynchronous to each other in functional mode. Every
+crossing goes through ``sync_2ff``, or is qualified by one, and is bounded by
+a maximum delay of one ``clk`` period with no hold check:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 50
+
+   * - signal
+     - into
+     - scheme
+   * - AHB register request
+     - ``clk``
+     - two-flop synchronizer
+   * - AHB acknowledge, ``CLK_UP``
+     - ``hclk``
+     - two-flop synchronizers
+   * - register index, write flag and write data
+     - ``clk``
+     - holding registers without reset, qualified by the synchronized
+       request
+   * - register read data
+     - ``hclk``
+     - holding register, qualified by the synchronized acknowledge
+   * - MBIST run level
+     - ``clk``
+     - two-flop synchronizer
+   * - MBIST busy
+     - ``tck``
+     - two-flop synchronizer
+   * - MBIST status, 128 bits
+     - ``tck``
+     - captured only while the synchronized busy is low, when the ``clk``
+       side holds it still
+
+At least 11 ``tck`` edges separate the Update-DR that sets the run level from
+the next Capture-DR of the status, because the instruction must be reloaded,
+while busy reaches the TAP within 3 ``tck`` edges and about 6 ``clk`` cycles.
+A status capture therefore never sees a test that has started but is not yet
+busy.
+
+Each domain has one reset synchronizer: ``clk``'s in ``pfe_top``, ``hclk``'s in
+``ahb_regs`` and ``tck``'s in ``jtag_tap``. It asserts at once and releases on
+the second rising edge of its clock after the reset input rises. Flops use the
+synchronized reset synchronously, so they map to scan flops, except the
+feedthrough and the data-only registers, which have no reset, and the TAP,
+whose flops reset asynchronously so that ``trst_n`` works with ``tck``
+stopped.
+
+A reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``rst_n``: every ``clk`` port stops transferring (the interface document
+  lists the levels). After the release the init walk writes zero to every
+  word of the 14 macros while the stale-fill drain discards fills until
+  ``mc_fill_idle`` is sampled high, and traffic starts when both have ended.
+  The 4-bit memory tag has no room for an epoch bit, and no fixed drain window
+  is safe against a slow controller, so the controller's idle input ends the
+  drain. The drain also waits until no ``DISCARD`` is left to send, because a
+  ``DISCARD`` still queued behind a stalled command port would drop the fill
+  of a new read with the same tag. The init walk clears no FIFO on the
+  memory-controller and data-bank side, so the drain runs during it. The
+  prediction pipeline is cleared only by the reset, so a request accepted
+  just before the init walk still gets its answer. The feedthrough is not
+  touched.
+- ``hresetn``: the AHB slave returns to idle. A register transfer already in
+  its crossing completes on the ``clk`` side with its own address and data,
+  or is never seen there, because the request flop and the holding registers
+  have no reset. Nothing on ``clk`` is reset.
+- ``trst_n``: the TAP goes to Test-Logic-Reset with IDCODE selected, and the
+  MBIST run level clears. A test that is running is aborted, and the init
+  walk runs before traffic resumes, because an aborted March leaves words
+  that pass parity and look dirty.
+
+After a reset of ``clk`` the AHB crossing decides the fate of a transfer in
+flight from ``CLK_UP``: the ERROR comes only once ``CLK_UP`` has read 0 for 16
+``hclk`` cycles in a row, because a shorter 0 can be a reset that ended before
+the request reached ``clk``, and that request is then served.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - mode
+     - clocks
+     - case analysis
+   * - func
+     - ``clk`` 937.5 MHz, ``hclk`` 400 MHz, ``tck`` 25 MHz
+     - ``test_mode`` 0, ``scan_en`` 0, MBIST inactive
+   * - shift
+     - ``clk`` and ``hclk`` one 100 MHz tester clock, ``tck`` 25 MHz
+     - ``test_mode`` 1, ``scan_en`` 1
+   * - capture
+     - as func, one domain pulsed per capture
+     - ``test_mode`` 1, ``scan_en`` 0
+   * - bist
+     - as func
+     - ``test_mode`` 0, ``scan_en`` 0, MBIST active (an inner pin)
+
+Scan and MBIST
+--------------
+
+Synthesis maps every flop to a scan flop (SDFHx1) with its scan input and
+enable tied, except the TAP flops, the reset synchronizers and the first stage
+of each synchronizer. After global placement a project script stitches the
+chains:
+
+- The scan flops are cut by height into 16 horizontal bands of equal count,
+  chain c in band c from the south, so the chain lengths differ by at most
+  one flop, well within 2% of the mean (775 and 776 flops in the last run).
+- A chain runs east along the lower half of its band and back west along the
+  upper half. Within a chain all flops of its first clock come first, so it
+  crosses between ``clk`` and ``hclk`` at most once, and a lockup latch
+  (DLLx1, on the launching flop's clock) sits at each crossing.
+- ``scan_in[c]`` and ``scan_out[c]`` get a BUFx2 at the port and lie near
+  their chain's ends. ``scan_en`` reaches every scan flop and every clock
+  gate through a buffer tree.
+- No chain ends on a synchronizer's first stage.
+
+ASAP7's SDFHx1 has only an inverted output, so every flop of a chain inverts
+the bit it passes on, and the shift simulation expects that. ``test_mode``
+bypasses the reset synchronizers, holds MBIST off and holds the TAP in
+Test-Logic-Reset, which keeps the ``tck`` domain out of the chains. Clock
+gates are ICGx1 with their test enable on ``scan_en``. The init walk runs in
+``test_mode`` too, so capture tests start from known arrays.
+
+``mbist_ctrl`` holds the MBIST state and status on ``clk``, so that all its
+flops can sit on a chain shifted by the tester clock. Only the run level is on
+``tck``. The same controller performs the init walk. Every output is a flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 12 8 8 10 30
+
+   * - phase
+     - init busy
+     - traffic hold
+     - ready
+     - busy
+     - BIST owns macros
+     - length
+   * - ``clk`` reset
+     - 1
+     - 1
+     - 0
+     - 0
+     - 1
+     - 
+   * - init walk
+     - 1
+     - 1
+     - 0
+     - 0
+     - 1
+     - 256 cycles
+   * - idle
+     - 0
+     - 0
+     - 1
+     - 0
+     - 0
+     - 
+   * - drain
+     - 0
+     - 1
+     - 0
+     - 1
+     - 0
+     - at least 5 cycles, until the pipes are idle
+   * - March C-
+     - 0
+     - 1
+     - 0
+     - 1
+     - 1
+     - 2,560 cycles
+   * - flush
+     - 0
+     - 1
+     - 0
+     - 1
+     - 1
+     - 2 cycles
+   * - init walk after a test
+     - 1
+     - 1
+     - 0
+     - 0
+     - 1
+     - 256 cycles
+
+A test starts when the synchronized run level is high, the controller is
+idle, ``test_mode`` is 0, and the run level has been low since the last start
+or since reset. The drain holds traffic and waits for the core's idle signal:
+ingress, arbiters, pipelines, miss queue, command FIFO and memory-request
+register empty, and no fill being checked. Switching the macro multiplexers
+under live lookups would corrupt them. A read presented in cycle t is
+compared in t+1 against the background of its element, the wrapper's fail
+flag is high in t+2 and the controller records it at the end of t+2. The
+flush waits for the last two reads. The sequence, the status layout and the
+abort rules are in the interface document (Test access port).
+
+Model checking
+--------------
+
+The miss-handling protocol and the tag pipeline were model-checked in Murphi
+(rumur) before their RTL was final, because the pipeline reads tag state at C2
+and writes it at W while demand, prefetch and fills race on the same lines.
+``make model`` runs both models outside CI. Each rule that the models had to
+add is a constant at the top of its model, and setting it false reproduces
+the counterexample.
+
+- The message model holds one set, the miss queue, the memory controller with
+  fills in any order and with any delay, the data banks with their fill and
+  write-back buffers, the command FIFO, and a reset of ``clk`` with old fills
+  in flight and the ``mc_fill_idle`` rule. Each operation is two atomic steps
+  (the C1 match, then the C5 and W decision and write), and every outside
+  event may fall between them. Lines carry versions in memory, ways, fill
+  lines, write-back buffers and queued requests, so the model checks that
+  every read returns, and every write merges into, the current version. A
+  message that its receiver does not expect is an error.
+- The pipeline model holds one bank cycle by cycle, C1 to C5 and W, with the
+  same-set interlock, the retry slot, the port priority, the C1 match, the
+  C4 decision on the state at the start of the cycle, the C5 allocation and
+  the fill-completion operations. Requests to other sets take the port for
+  their cycle, and other sets and the other bank take and free entries at any
+  cycle boundary. It checks that a set write finds the way as it was read,
+  that C5 finds the entry that C4 chose, that no demand is dropped, and that
+  no set holds a line twice.
+
+Both check that no line is matched by two entries and that every
+fill-pending way has its entry. The message model checks that from every state
+the block can go quiet (nothing outstanding, every queue empty), which rules
+out deadlock and livelock. The pipeline model's proof of that did not finish
+in five minutes, so it checks less: after a point from which no new work
+arrives and the memory side answers at once, a bank that stops changing
+before it is quiet is an error, and a livelock after that point would not be
+reported.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 20 20 16 16
+
+   * - model
+     - states
+     - rules fired
+     - time (4 threads)
+     - result
+   * - message model
+     - 4,805,135
+     - 21,074,701
+     - 139 s
+     - no error
+   * - pipeline model
+     - 6,340,540
+     - 42,290,059
+     - 141 s
+     - no error
+
+The models found seven faults in the revised plan, listed with their traces in
+the design review (M1 to M7). They led to these rules, all of which the
+sections above contain:
+
+- A retry slot holds back demands and probes of its set, never a fill
+  completion, which may be exactly what it waits for.
+- The fill command comes from the fill-completion operation after it has won
+  the tag port, so a demand that merged into a prefetch entry is answered
+  with ``FILL_READ`` or ``FILL_WRITE``. The model's own fix, a merge decided
+  at C5 against the entry's live state, is equivalent.
+- Every demand in flight is sure of a retry slot. An earlier, larger
+  version of the pipeline model showed that one slot overflows, and that a
+  FIFO admitting no new demand while it holds one needs six places. The RTL
+  instead keeps four slots per bank and admits a demand only while the bank
+  has more free slots than demands in flight, which cannot overflow by
+  construction. No complete model run covers either: the committed model keeps
+  a slot of one for the modelled set, which the interlock allows, and the
+  bench case for a full queue covers the rest.
+- An entry is freed only once its fill command has been taken by the data
+  banks.
+- A write-back is requested only after its ``VICTIM_READ`` has been taken.
+- The stale-fill drain ends only when no ``DISCARD`` is left to send.
+- An entry is reserved at C4 for the allocation at C5, with bank 0 first on
+  the last one.
+
+The models also fixed what the neighbors must do: the controller takes a
+write-back's data when it takes the request, the data banks keep one fill line
+per tag with a newer line replacing an older one, and ``mc_fill_idle`` is high
+only when no read of this slice is queued, in service or being presented.
+After a reset of ``clk`` a line's data is what memory holds once the
+write-backs that the controller had already taken are done.
+
+What the models leave out:
+
+- Message model: one set of one way with two lines, two entries, one
+  requester with the prefetch probe as the second collider, a controller
+  queue of two, two fills in flight, a command FIFO of two, at most one reset
+  and four versions per line. A run with two ways, three lines and two
+  requesters passed 113 million states without finishing in 30 minutes, and
+  one with two requesters and one way passed 24 million in four minutes.
+  Fill errors, victim choice among clean and dirty ways, dead prediction, the
+  prefetch limit, the bank cap, the init walk and MBIST are left out or
+  reduced to a free choice.
+- Pipeline model: one bank, one modelled set of two ways with three lines,
+  and two entries. Requests to other sets only take the port and neither
+  flow through the stages nor use the retry slot. The other bank only takes
+  and frees entries, the memory side is abstract, and ``db_cmd_ready`` is
+  always high. The 8-cycle
+  promotion of a waiting fill completion is left out, because the liveness
+  check cannot show starvation. Data values, RRPV, dead bits and aging are
+  not modelled.
+
+Verification
+------------
+
+The self-checking testbench drives ``pfe_top`` only at its ports and was
+written from this specification and the interface document by someone other
+than the RTL's author. Its models of the memory controller and the data banks
+keep a version for every line, so each read is checked against the version of
+its acceptance, and a mirror of every tag set is built from the commands.
+Every run also checks the memory-side order rules, the handshakes, the
+feedthrough, and the counters against the events seen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - run
+     - content
+   * - ``test=workload``
+     - A steady hit phase alternating banks in which every hit writes its set
+       (``accept_per_kcycle``), then trained regions prefetching at
+       ``ISSUE_INTERVAL`` 8 (``fill_per_kcycle``), with the feedthrough
+       toggling every cycle. It gives the activity for power.
+   * - ``test=latency``
+     - Single requests on an idle block: hits, write hits and misses with a
+       dirty victim in both banks (``lookup_cycles``).
+   * - ``test=hazards``
+     - Back-to-back demands for one line, demands racing prefetches, same-set
+       misses 0 to 3 cycles apart, a long same-set burst under load, reads
+       just behind the eviction of their dirty line, a dirty victim with 15
+       entries held.
+   * - ``test=full``
+     - A full miss queue, hits at full rate with 12 prefetches and 3 demand
+       misses held, ``db_cmd_ready`` low for 600 cycles, ``BANK_CAP`` 1.
+   * - ``test=errors``
+     - Parity error by ``ERROR_INJECT``, fill errors on demand and prefetch
+       reads, ``COUNTER_CLEAR``, AHB errors.
+   * - ``test=mbist``
+     - IDCODE, BYPASS, MBIST on an idle block and during traffic.
+   * - ``test=reset_clk``
+     - ``rst_n`` alone in mid-traffic with stale fills held, the first
+       request after ready, a second short reset.
+   * - ``test=reset_hclk``
+     - ``hresetn`` alone at 16 points of a register write, and an access in
+       the first cycle after it.
+   * - ``test=reset_tck``
+     - Power-up with ``tck`` stopped, and ``trst_n`` alone during MBIST with
+       ``tck`` stopped.
+   * - ``test=model``
+     - The reference model's directed cases, one request at a time.
+   * - ``test=random``
+     - Random traffic over trained regions with random back-pressure,
+       intervals and enables, in two seeds.
+
+The bench does not cover the first failing address of a faulty macro, the
+exact cycle of a counter clear against an event, an injection when both banks
+write in one cycle, or dead-block predictions against the model, because none
+of these can be seen at the ports without internal timing or a faulty macro
+model.
+
+Floorplan
+---------
+
+Utilization is the synthesized standard-cell area plus the macro area over
+the core area, with taps, repair buffers, fill and decap left out. The outline
+is a rectangle of 1.4:1 with its long edges south and north, and the core is
+inset 2.16 um on every side. The floorplan script computes the size from the
+netlist and rounds the core up to whole sites (0.054 um) and rows (0.27 um).
+The outline is fixed at RTL freeze. Macros are found by master and instance
+name and keep a 2 um halo. Pair channels are 10 um, the bank channel 12 um,
+and backs meet backs at 4 um (two halos) under a soft placement blockage.
+
+- The eight tag macros stand in one row along the north edge, flush with the
+  north and east core edges, bank 0 west of bank 1. In each bank they form two
+  face-to-face pairs (MY, then R0) standing back to back, so the pin edges of
+  a pair face a 10 um channel. A ``fakeram_256x128`` has its read-data pins
+  at the low end of its pin edge in R0 and MY, next to the compare and victim
+  logic below the row.
+- The training pair stands in the south-west corner, face to face (R180, then
+  MX), with its read data at the top of the pin edges, next to the logic
+  above it.
+- The dead-block macros stand in one row in the south-east corner with their
+  read data up: the sampler (MX) faces the logic to its west, counter tables
+  0 and 1 (R180, then MX) face each other across a 10 um channel, and table 2
+  (R180) faces a 12 um strip of logic along the east edge.
+- Logic fills the band between, in data-flow order: fabric ingress and
+  training in the west, the tag pipelines in the middle under their banks,
+  and the data-bank commands at the east edge. The miss queue and the
+  memory-controller interface sit at the middle of the south edge.
+- The feedthrough flops lie in the middle band, and their wires run straight
+  north over the tag row on M5 and M7. The macros block only M1 to M4.
+
+The floorplan fails if the tag row and the training pair, the dead-block row
+and the training pair, or the tag row and the dead-block row leave less than
+10 um between them. With the last full synthesis the macros stand at:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 24 30
+
+   * - macro
+     - orientation
+     - lower left (um)
+     - pin edge faces
+   * - tag bank 0, macro 0
+     - MY
+     - 74.512, 107.136
+     - east, 10 um channel
+   * - tag bank 0, macro 1
+     - R0
+     - 101.232, 107.136
+     - west, same channel
+   * - tag bank 0, macro 2
+     - MY
+     - 121.952, 107.136
+     - east, 10 um channel
+   * - tag bank 0, macro 3
+     - R0
+     - 148.672, 107.136
+     - west, same channel
+   * - tag bank 1, macro 0
+     - MY
+     - 177.392, 107.136
+     - east, 10 um channel
+   * - tag bank 1, macro 1
+     - R0
+     - 204.112, 107.136
+     - west, same channel
+   * - tag bank 1, macro 2
+     - MY
+     - 224.832, 107.136
+     - east, 10 um channel
+   * - tag bank 1, macro 3
+     - R0
+     - 251.552, 107.136
+     - west, same channel
+   * - training table 0
+     - R180
+     - 2.160, 2.184
+     - east, 10 um channel
+   * - training table 1
+     - MX
+     - 28.880, 2.184
+     - west, same channel
+   * - sampler
+     - MX
+     - 179.942, 2.184
+     - west, logic
+   * - counter table 0
+     - R180
+     - 217.192, 2.184
+     - east, 10 um channel
+   * - counter table 1
+     - MX
+     - 235.552, 2.184
+     - west, same channel
+   * - counter table 2
+     - R180
+     - 247.912, 2.184
+     - east, 12 um logic strip
+
+Pins on the west and east edges are on M4 and those on the south and north
+edges on M5, on their layers' tracks. The fabric, scan, AHB and TAP pins
+spread along the west edge above the training pair, fabric lowest, next to
+the tag pipelines. The data-bank pins lie on the east edge between the
+dead-block row and the tag row. The GPU inputs and outputs are 288 pins each
+at a pitch of 0.576 um, centred on the south and north edges, each output at
+the x of its input, with bit order from west to east. The memory-controller
+pins, ``clk`` and ``rst_n`` sit half a pitch between the middle feedthrough
+pins of the south edge, the clock and reset at its middle. The integration
+notes give the order.
+
+Power grid
+----------
+
+The supply enters from bumps on a 50 um grid with VDD and VSS in a
+checkerboard, which land on the block's M9 pins. The grid runs down from
+there to the cell rails and the macros' M4 supply pins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 20 48
+
+   * - layer
+     - width (um)
+     - pitch per net (um)
+     - use
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - cell rails, following the rows
+   * - M5
+     - 0.12
+     - 5.4
+     - joins the rails and crosses every macro to take its M4 supply pins
+   * - M6
+     - 0.288
+     - 10.8
+     - joins M5 to M7
+   * - M7
+     - 0.544
+     - 10.8
+     - joins the lower grid to the mesh
+   * - M8
+     - 1.6 (2.0 over the tag row)
+     - 10 (8 over the tag row)
+     - mesh, horizontal
+   * - M9
+     - 1.6
+     - 10
+     - mesh, vertical, block pins
+
+VDD and VSS straps of one layer alternate, 5 um apart on M8 and M9 (4 um over
+the tag row). The M8 straps over the tag row are wider and closer because the
+macros set the highest current density there. Vias between M6 and M7 use a
+cut pitch of 0.078 um and those between M8 and M9 0.114 um, to meet the deck's
+V6 and V8 spacing. Every bump column lies over M9 straps of both nets, so each
+bump's footprint covers straps of its own net, and the analysis feeds each
+bump as that footprint on the M9 straps under its pad, not as a single point.
+
+Macro power is counted once. The kit's Liberty already charges 1.345 pJ on
+each clock edge of every fakeram, which is 2 x 1.345 pJ x 937.5 MHz =
+2.52 mW per macro at full speed, above the specification's 2.5 mW per
+``fakeram_256x128`` and 1.2 mW per smaller macro. A project script checks
+that each macro's power in the full-load workload is at least the
+specification's figure, and only a shortfall (a gated or idle macro) would
+be added on top.
+
+Sizes and margins
+-----------------
+
+Cache geometry
+~~~~~~~~~~~~~~
+
+512 KiB of 64-byte lines is 8,192 lines, or 512 sets of 16 ways, split into
+two banks of 256 sets. The set index takes 9 address bits above the 6 offset
+bits, which leaves a 21-bit tag of a 36-bit address. A way entry needs 21 tag
+bits, 2 state bits, 3 flag bits, a 3-bit RRPV and 2 parity bits, 31 in all,
+which fits the 32-bit entry with one bit reserved. Sixteen ways make 512 bits
+a set, four 128-bit macros per bank. The training table's 1,024 regions fill
+two 256x128 macros at two 64-bit entries a word. The three counter tables hold
+3 x 4,096 x 2 = 24,576 bits, one 256x32 macro each, and the sampler's 64 sets
+of eight 32-bit entries fill the 64x256 macro.
+
+Outline
+~~~~~~~
+
+The macro area follows from the LEF sizes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 10 18 20
+
+   * - macro
+     - size (um)
+     - count
+     - area each (um2)
+     - area (um2)
+   * - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 10
+     - 1,404.48
+     - 14,044.80
+   * - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - 1
+     - 1,556.10
+     - 1,556.10
+   * - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     - 3
+     - 351.12
+     - 1,053.36
+   * - total
+     - 
+     - 14
+     - 
+     - 16,654.26
+
+Before synthesis we estimated about 6,900 um2 of standard cells, which at
+53% asks for a core of (6,900 + 16,654) / 0.53 = 44,442 um2, 249.4 x 178.2 um
+at 1.4:1. The last full synthesis gave 67,493 cells, 12,410 of them scan
+flops, with 9,972.2 um2 of LEF area, 45% more than the estimate. The core then
+needs (9,972.2 + 16,654.3) / 0.53 = 50,239 um2, and rounded to sites and rows
+it is 266.112 x 189.000 um (50,295 um2, utilization 52.94%) in a die of
+270.432 x 193.320 um. Repair during placement brought the cells to about
+10,140 um2 (53.2%). The cell count is 38% above the estimate of 49,000 and
+within the specification's ceiling of 98,000. An active training region costs
+about 300 cells, so ``TRAIN_REGIONS`` moves the count by about 2,500 either
+way over its range of 8 to 24, too little to reach the estimate.
+
+The tag row needs 8 x 16.72 = 133.8 um for the macros, four 10 um pair
+channels, the 12 um bank channel and two back-to-back gaps of 4 um, 193.8 um
+in all. Pushed against the east edge it leaves 72.4 um to the west, where the
+training pair (2 x 16.72 + 10 = 43.4 um wide) stands with 28.9 um to the
+row's west end, so the two 84 um columns never stack. The dead-block row
+(33.25 + 3 x 8.36 + 10 + 2 x 4 + 12 = 88.3 um wide and 46.8 um high) leaves
+58.2 um below the tag row.
+
+Timing budget
+~~~~~~~~~~~~~
+
+Setup is checked at SS (0.63 V, 100 C) with 32 ps of uncertainty and 5% OCV
+(late 1.05 and early 0.95 on cells and nets), and 10% on the SRAM macros,
+whose views are typical only. The flop figures are the kit's SDFHx1 in LVT at
+SS, with a 40 ps clock slew and a 2.9 fF load. We assume 100 ps of clock path
+on each side that the launch and capture trees do not share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 32
+
+   * - item
+     - ps
+     - source
+   * - clock period
+     - 1066.7
+     - 937.5 MHz
+   * - setup uncertainty
+     - -32.0
+     - specification
+   * - OCV on the unshared clock paths (2 x 5% of 100 ps)
+     - -10.0
+     - assumed
+   * - clock to output, 77.5 ps x 1.05
+     - -81.4
+     - SDFHx1 LVT SS
+   * - setup, 40 ps data and clock slews
+     - -25.0
+     - SDFHx1 LVT SS
+   * - left for logic and wire, late derated
+     - 918.3
+     - 
+   * - the same at nominal SS delay (/ 1.05)
+     - 874.6
+     - 
+
+So a register-to-register stage has about 875 ps of logic and wire, some 12
+to 15 gate levels. The stages around the SRAMs:
+
+- Read (C2): the macro's access of 218 ps, derated by 10% to 240 ps, leaves
+  1066.7 - 32 - 10 - 240 - 25 = 760 ps, or 724 ps at nominal delay, for the
+  wire from the read-data pins to the C2 flops. Nothing else is on that path.
+- Inputs (C1 and W): the macro asks 50 ps of setup and 50 ps of hold on
+  every input. At FF the SDFHx1 has a clock to output of 41 ps, 39 ps early
+  derated, so with the hold uncertainty of 8 ps an input from a flop that is
+  clocked with the macro lacks 50 + 8 - 39 = 19 ps of hold. The macro clock
+  pins are therefore clocked a designed amount earlier than the flops around
+  them, at least 19 ps plus the skew between them, so that SRAM hold needs no
+  buffers. The read data limit the offset from above: launched 196 ps after
+  the earlier macro clock (218 ps early derated by 10%), they must still
+  arrive after the C2 flops' hold, which allows an offset of up to about
+  180 ps.
+
+Port budgets count from the mean clock arrival at the registers, so the
+clock insertion cancels. An input path from the pin to its first flop has the
+period less the input delay, the uncertainty and the setup. An output path
+from its last flop to the pin has the period less the output delay, the
+uncertainty and the clock to output. Both are divided by 1.05 for the late
+derate. A port register's own offset from the mean arrival comes on top,
+and sign-off holds it small:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 24 24
+
+   * - interface
+     - delay outside
+     - input path (ps)
+     - output path (ps)
+   * - fabric, west
+     - 480 ps
+     - 504
+     - 451
+   * - data banks, east
+     - 375 ps
+     - 604
+     - 551
+   * - memory controller, south
+     - 535 ps
+     - 452
+     - 398
+   * - GPU feedthrough, each side
+     - 585 ps
+     - 404
+     - 351
+   * - AHB-Lite, on ``hclk``
+     - 1250 ps
+     - 1136
+     - 1082
+
+The GPU feedthrough is the tightest: about 400 ps from a south pin to its
+flop in the middle band, and about 350 ps from the flop, over the tag row, to
+the north pin. The flops are therefore placed near the middle of the height
+so that neither wire exceeds its share. ``tap_tdo`` is launched on the falling
+edge of ``tck``, so its output delay of half a period counts from that edge.
+These figures rest on the typical-only SRAM views and are estimates.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The specification allows 3% of the supply per rail at 1.25 times full load.
+Static drop is linear in current, so that is 3 / 1.25 = 2.4% at full load,
+the figure the sign-off analysis checks at the workload's power. It runs at
+the typical corner, 0.7 V, so the limit is 16.8 mV. The block is one level
+fed straight from the bumps, so it holds the whole limit.
+
+Over the tag row the macros set the current density. A macro draws
+2.52 mW over its 1,404.5 um2 footprint, 1.79 W/mm2. With the checkerboard each
+rail has one bump per 2 x 50 x 50 = 5,000 um2, which at that density carries
+1.79 W/mm2 x 5,000 um2 = 9.0 mW, or 12.8 mA at 0.7 V. We treat the bump's
+share of the mesh as a disk of the same area, radius b = 39.9 um, fed at a
+central footprint of equivalent radius a and loaded evenly. The drop from the
+footprint to the rim is::
+
+    dV = R_s * I / (2 * pi) * (ln(b / a) - 1/2 + a^2 / (2 * b^2))
+
+where R_s is the mesh's sheet resistance. M8 and M9 are taken at
+0.401 ohm per square, as in the sign-off analysis. Straps of width w at pitch
+p for one rail act, along their direction, as a sheet of 0.401 x p / w. The
+grid has M8 and M9 straps of 1.6 um at a 10 um pitch per rail, 2.5 ohm per
+square. Over the tag row the M8 straps are 2.0 um at an 8 um pitch, 1.6 ohm
+per square. Current spreads in x on M8 and in y on M9, so there the mesh acts
+as a sheet of sqrt(1.6 x 2.5) = 2.0 ohm per square. We assume a bump pad of
+16 um, whose equivalent disk has a radius of 0.59 times its side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - source model
+     - a (um)
+     - bracket
+     - dV / R_s (mV per ohm)
+   * - single point on one 1.6 um strap
+     - 0.8
+     - 3.41
+     - 7.0
+   * - 16 um pad footprint on the straps
+     - 9.4
+     - 0.97
+     - 2.0
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - mesh at the tag row's density
+     - R_s (ohm per square)
+     - single point
+     - pad footprint
+   * - 1.6 um straps on M8 and M9
+     - 2.5
+     - 17.4 mV, 2.5%
+     - 4.9 mV, 0.71%
+   * - over the tag row, wider M8 straps
+     - 2.0
+     - 13.9 mV, 2.0%
+     - 4.0 mV, 0.56%
+
+A single source point per bump would leave almost nothing of the limit for
+the rest of the grid, which is why the analysis models the pad. With the pad,
+the mesh over the tag row takes 4.0 mV, and about 12.8 mV is left for the vias
+and the M7 to M1 grid under the mesh, which the sign-off analysis checks.
+
+The estimate holds for the logic band as long as the logic's density stays
+below that of the tag row, that is while the standard cells draw less than
+1.79 W/mm2 x (50,295 - 16,654) um2 = 60 mW at full load. The workload's power
+at the first full pass shows whether they do. The macro figures rest on the
+typical-only SRAM views and are estimates.
