@@ -87,7 +87,7 @@ var
   candidate: candidate_rec_t;
   draining: boolean;            -- no new work; fills and write-backs come at once
 
--- HELPERS
+-- FUNCTIONS
 
 procedure clear_op(var o: op_rec_t);
 begin
