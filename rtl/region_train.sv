@@ -1,6 +1,6 @@
 // Active training regions in flops, with their footprints and prefetch counters
 module region_train #(
-  parameter int TRAIN_REGIONS = 16
+  parameter int TRAIN_REGIONS = 8
 ) (
   input  logic             clk,
   input  logic             rst_n,
