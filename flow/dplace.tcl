@@ -1,0 +1,20 @@
+source $::env(PFE_FLOW)/settings.tcl
+
+pfe_read_db 3_scan.odb
+pfe_read_sdc $::env(PFE_SDC)
+pfe_set_parasitics
+
+# LEGALIZE
+detailed_placement
+optimize_mirroring
+if {[catch {check_placement -verbose} message]} {
+  puts "check: FAIL placement is not legal: $message"
+  exit 1
+}
+puts "check: pass placement is legal"
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+pfe_write_db placed.odb
+write_def $build/placed.def
