@@ -376,6 +376,19 @@ module ahb_regs (
   end
 
   // EVENT COUNTERS
+  // The upper 30 bits only ever add the carry out of the low two, so they take a prefix AND of their
+  // own bits (five gate levels) instead of a ripple carry through 32 bits.
+  function automatic logic [31:0] counter_step(input logic [31:0] value, input logic [1:0] add);
+    logic [2:0]  low;
+    logic [29:0] ones;
+    low = {1'b0, value[1:0]} + {1'b0, add};
+    ones = value[31:2];
+    for (int span = 1; span < 30; span = span * 2) begin
+      ones = ones & ((ones << span) | ((30'd1 << span) - 30'd1));
+    end
+    return {value[31:2] ^ ({ones[28:0], 1'b1} & {30{low[2]}}), low[1:0]};
+  endfunction
+
   // Events are registered once before the add. A clear keeps the events of its own cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -386,7 +399,11 @@ module ahb_regs (
     end else begin
       count_add_q <= count_add;
       for (int n = 0; n < COUNTERS; n++) begin
-        counter[n] <= (clear_pulse ? 32'd0 : counter[n]) + {30'd0, count_add_q[2*n +: 2]};
+        if (clear_pulse) begin
+          counter[n] <= {30'd0, count_add_q[2*n +: 2]};
+        end else begin
+          counter[n] <= counter_step(counter[n], count_add_q[2*n +: 2]);
+        end
       end
     end
   end

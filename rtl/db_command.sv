@@ -30,6 +30,7 @@ module db_command
   output logic [MQ_W-1:0]          fill_sent_entry,
   output logic [1:0]               space,            // tag-port credit per bank
   output logic                     discard_space,    // credit for the fill input
+  output logic                     discard_pending,  // a DISCARD is queued or on the port
   output logic                     idle
 );
 
@@ -177,7 +178,9 @@ module db_command
     end
   end
 
-  // Two fills can be on their way in when the fill input's ready falls.
+  // Credit for the fill input. Ready is a flop behind this one, and a fill is checked one cycle
+  // after it is taken, so three fills can be on their way in when ready falls: one place of four
+  // may be in use.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       discard_read <= '0;
@@ -188,7 +191,7 @@ module db_command
       discard_read <= discard_read + 2'(discard_pop);
       discard_write <= discard_write + 2'(discard_push);
       discard_count <= discard_count + 3'(discard_push) - 3'(discard_pop);
-      discard_space <= (discard_count + 3'(discard_push) - 3'(discard_pop)) <= 3'(DISCARD_DEPTH - 2);
+      discard_space <= (discard_count + 3'(discard_push) - 3'(discard_pop)) <= 3'(DISCARD_DEPTH - 3);
     end
   end
 
@@ -203,6 +206,7 @@ module db_command
                          & (db_cmd_op != DB_VICTIM_READ) & (db_cmd_op != DB_DISCARD);
   assign fill_sent_entry = db_cmd_mq;
 
+  assign discard_pending = (discard_count != '0) | (db_cmd_valid & (db_cmd_op == DB_DISCARD));
   assign idle = ~db_cmd_valid & (count == '0) & (discard_count == '0);
 
 endmodule

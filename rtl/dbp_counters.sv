@@ -50,7 +50,8 @@ module dbp_counters (
   logic [2:0]       phase_q;
   logic             reserved;
   logic             read_pred;
-  logic             slot;
+  logic             update_write;    // the engine would write if the port is free
+  logic             update_read;     // the engine would read if the port is free
 
   logic             ram_ce_q;
   logic             ram_we_q;
@@ -97,15 +98,18 @@ module dbp_counters (
 
   assign reserved = phase_q == 3'd7;
   assign read_pred = pred_req_valid & cfg_dbp_enable & ~reserved & ~init_busy;
-  assign slot = ~read_pred & ~init_busy;
 
   // UPDATE QUEUE
-  // The queue is judged full at the start of the cycle, before any pop.
+  // The queue is judged full at the start of the cycle, before any pop. pred_req_valid comes from the
+  // fabric pins late in the cycle, so what the engine would do is formed from flops and the request
+  // only selects at the end.
   assign push = upd_valid & (queue_count_q != 3'd4);
   assign drop = upd_valid & (queue_count_q == 3'd4);
   assign queue_head_entry = queue_entry_q[queue_head_q];
-  assign issue_write = slot & (update_state_q == U_WRITE);
-  assign issue_read = slot & (update_state_q == U_IDLE) & (queue_count_q != 3'd0);
+  assign update_write = ~init_busy & (update_state_q == U_WRITE);
+  assign update_read = ~init_busy & (update_state_q == U_IDLE) & (queue_count_q != 3'd0);
+  assign issue_write = update_write & ~read_pred;
+  assign issue_read = update_read & ~read_pred;
   assign pop = issue_read;
 
   always_ff @(posedge clk) begin
@@ -120,9 +124,13 @@ module dbp_counters (
       queue_tail_q <= 2'd0;
       queue_count_q <= 3'd0;
     end else begin
-      queue_head_q <= queue_head_q + {1'b0, pop};
+      if (pop) begin
+        queue_head_q <= queue_head_q + 2'd1;
+        queue_count_q <= queue_count_q + {2'b0, push} - 3'd1;
+      end else begin
+        queue_count_q <= queue_count_q + {2'b0, push};
+      end
       queue_tail_q <= queue_tail_q + {1'b0, push};
-      queue_count_q <= queue_count_q + {2'b0, push} - {2'b0, pop};
     end
   end
 
@@ -140,7 +148,7 @@ module dbp_counters (
       ram_ce_q <= 1'b0;
       ram_we_q <= 1'b0;
     end else begin
-      ram_ce_q <= read_pred | issue_write | issue_read;
+      ram_ce_q <= read_pred | update_write | update_read;
       ram_we_q <= issue_write;
     end
   end
@@ -157,6 +165,7 @@ module dbp_counters (
   for (genvar k = 0; k < 3; k++) begin : g_table
     logic [11:0] pred_index;
     logic [11:0] head_index;
+    logic [7:0]  update_port_addr;
     logic [7:0]  ram_addr_q;
     logic [31:0] ram_wdata_q;
     logic [31:0] ram_rdata;
@@ -171,14 +180,11 @@ module dbp_counters (
     assign pred_index = hash(k, pred_req_sig);
     assign head_index = hash(k, queue_head_entry[13:1]);
 
+    // The address is loaded every cycle; it only matters in a cycle with ce.
+    assign update_port_addr = (update_state_q == U_WRITE) ? update_addr_q : head_index[11:4];
+
     always_ff @(posedge clk) begin
-      if (read_pred) begin
-        ram_addr_q <= pred_index[11:4];
-      end else if (issue_write) begin
-        ram_addr_q <= update_addr_q;
-      end else if (issue_read) begin
-        ram_addr_q <= head_index[11:4];
-      end
+      ram_addr_q <= read_pred ? pred_index[11:4] : update_port_addr;
     end
 
     sram_256x32 u_table (
@@ -207,8 +213,10 @@ module dbp_counters (
     assign pred_counter[k] = ram_rdata[{p2_select_q, 1'b0} +: 2];
 
     // update read-modify-write
+    // These are used only from the port cycle of the read on, so they may load whenever the
+    // engine would read, whether or not a prediction read takes the port.
     always_ff @(posedge clk) begin
-      if (issue_read) begin
+      if (update_read) begin
         update_addr_q <= head_index[11:4];
         update_select_q <= head_index[3:0];
       end
@@ -222,8 +230,15 @@ module dbp_counters (
       end else begin
         new_counter = (old_counter == 2'd0) ? 2'd0 : old_counter - 2'd1;
       end
+      // Each counter is written through its own constant slice. Yosys writes a slice at a variable
+      // offset out as a part-select from a negative index, which Verilator reads as zeros, so the
+      // mutant runs on the Yosys-read RTL lost every counter update.
       new_word = ram_rdata;
-      new_word[{update_select_q, 1'b0} +: 2] = new_counter;
+      for (int c = 0; c < 16; c++) begin
+        if (update_select_q == 4'(c)) begin
+          new_word[2*c +: 2] = new_counter;
+        end
+      end
     end
 
     assign table_changed[k] = old_counter != new_counter;
@@ -296,7 +311,7 @@ module dbp_counters (
   end
 
   always_ff @(posedge clk) begin
-    if (issue_read) begin
+    if (update_read) begin
       update_dead_q <= queue_head_entry[0];
     end
   end

@@ -59,6 +59,7 @@ module mc_issue
   output logic                     discard_valid,
   output logic [MQ_W-1:0]          discard_tag,
   input  logic                     db_space,
+  input  logic                     discard_pending,  // a DISCARD is queued or on the port
 
   output logic                     drain_busy,
   output logic                     count_prefetch_issued,
@@ -71,6 +72,13 @@ module mc_issue
   logic [3:0]              interval;
   logic                    slot_open;
   logic                    handshake;
+  logic                    take;            // the output register takes the next request
+  logic                    next_valid;      // a loaded request waits behind the output register
+  logic [LINE_W-1:0]       next_addr;
+  logic                    next_write;
+  logic                    next_prefetch;
+  logic [MQ_W-1:0]         next_tag;
+  logic [LINE_W-1:0]       load_addr;
   logic                    choose_wb;
   logic                    choose_read;
   logic                    choose_prefetch;
@@ -91,6 +99,7 @@ module mc_issue
   logic                    fill_error_q;
   logic                    fill_stale_q;
   logic                    fill_normal;
+  logic                    idle_seen;
 
   // First set bit at or after first, wrapping round. Two plain priority choices keep it shallow.
   function automatic logic [MQ_W-1:0] next_index(input logic [MQ_ENTRIES-1:0] mask, input logic [MQ_W-1:0] first);
@@ -106,10 +115,14 @@ module mc_issue
 
   // ISSUE SLOT
   // The next request is loaded one cycle before the interval ends, so accepted requests are exactly
-  // the interval apart while requests wait and the controller is ready.
+  // the interval apart while requests wait and the controller is ready. mc_req_ready only steers the
+  // output register: at an interval of one the next request is loaded beside a request not yet
+  // accepted and waits in the next register, so the choice and the miss-queue flags never wait for
+  // the port.
   assign interval = (cfg_issue_interval == 4'd0) ? 4'd1 : cfg_issue_interval;
   assign handshake = mc_req_valid & mc_req_ready;
-  assign slot_open = mc_req_valid ? (handshake & (interval == 4'd1)) : (since >= interval - 4'd1);
+  assign slot_open = mc_req_valid ? (interval == 4'd1) : (since >= interval - 4'd1);
+  assign take = slot_open & (~mc_req_valid | mc_req_ready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -125,7 +138,9 @@ module mc_issue
   // A write-back that a demand waits for goes first, then demand reads, write-backs and prefetches.
   // Within a class the search starts after the entry issued last, so no entry waits behind a stream
   // of newer ones. The choice is registered and checked again when it is used, because its entry may
-  // have been loaded in the cycle it was made.
+  // have been loaded in the cycle it was made. A prefetch chosen in the cycle of a prefetch load is
+  // dropped: bank_buffers picked it before that load raised its bank's count, so it could break the
+  // cap at an interval of one.
   assign urgent_low = next_index(wb_urgent, start);
   assign demand_low = next_index(demand_waiting, start);
   assign wb_low = next_index(wb_waiting, start);
@@ -165,7 +180,7 @@ module mc_issue
     end else begin
       choice_wb <= choose_wb;
       choice_read <= choose_read;
-      choice_prefetch <= choose_prefetch;
+      choice_prefetch <= choose_prefetch & ~prefetch_issue_valid;
     end
   end
 
@@ -177,8 +192,29 @@ module mc_issue
                      | (choice_read & demand_waiting[chosen])
                      | (choice_prefetch & prefetch_waiting[chosen]);
 
-  assign load = slot_open & choice_live;
+  assign load = slot_open & ~next_valid & choice_live;
   assign issue_read_entry = chosen;
+  assign load_addr = choice_wb ? {issue_read_victim_tag, issue_read_line[8:0]} : issue_read_line;
+
+  // OUTPUT AND NEXT REGISTERS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_valid <= 1'b0;
+    end else if (next_valid) begin
+      next_valid <= ~take;
+    end else begin
+      next_valid <= load & ~take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      next_addr <= load_addr;
+      next_write <= choice_wb;
+      next_prefetch <= choice_prefetch;
+      next_tag <= chosen;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -187,12 +223,19 @@ module mc_issue
       mc_req_write <= 1'b0;
       mc_req_prefetch <= 1'b0;
       mc_req_tag <= '0;
-    end else if (load) begin
-      mc_req_valid <= 1'b1;
-      mc_req_addr <= choice_wb ? {issue_read_victim_tag, issue_read_line[8:0]} : issue_read_line;
-      mc_req_write <= choice_wb;
-      mc_req_prefetch <= choice_prefetch;
-      mc_req_tag <= chosen;
+    end else if (take) begin
+      mc_req_valid <= next_valid | load;
+      if (next_valid) begin
+        mc_req_addr <= next_addr;
+        mc_req_write <= next_write;
+        mc_req_prefetch <= next_prefetch;
+        mc_req_tag <= next_tag;
+      end else if (load) begin
+        mc_req_addr <= load_addr;
+        mc_req_write <= choice_wb;
+        mc_req_prefetch <= choice_prefetch;
+        mc_req_tag <= chosen;
+      end
     end else if (handshake) begin
       mc_req_valid <= 1'b0;
     end
@@ -212,15 +255,22 @@ module mc_issue
   assign count_writeback = wb_load_valid;
 
   // FILL INPUT
+  // The drain ends once mc_fill_idle has been seen and every stale fill has left the port as a
+  // DISCARD. A DISCARD still queued when new misses start could meet a new beat of its tag at the
+  // data banks and drop it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mc_fill_ready <= 1'b0;
       fill_valid_q <= 1'b0;
+      idle_seen <= 1'b0;
       drain_busy <= 1'b1;
     end else begin
       mc_fill_ready <= &fill_space & db_space;
       fill_valid_q <= mc_fill_valid & mc_fill_ready;
       if (mc_fill_idle) begin
+        idle_seen <= 1'b1;
+      end
+      if ((idle_seen || mc_fill_idle) && !fill_valid_q && !discard_pending) begin
         drain_busy <= 1'b0;
       end
     end
@@ -254,6 +304,6 @@ module mc_issue
   assign discard_tag = fill_tag_q;
   assign count_stale = discard_valid;
 
-  assign idle = ~mc_req_valid & ~fill_valid_q;
+  assign idle = ~mc_req_valid & ~next_valid & ~fill_valid_q;
 
 endmodule

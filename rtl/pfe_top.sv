@@ -256,6 +256,7 @@ module pfe_top
   logic [MQ_W-1:0]          fill_sent_entry;
   logic [1:0]               db_space;
   logic                     discard_space;
+  logic                     discard_pending;
   logic                     db_idle;
 
   // ACCESS EVENTS
@@ -767,6 +768,7 @@ module pfe_top
     .discard_valid         (discard_valid),
     .discard_tag           (discard_tag),
     .db_space              (discard_space),
+    .discard_pending       (discard_pending),
     .drain_busy            (drain_busy),
     .count_prefetch_issued (count_prefetch_issued),
     .count_writeback       (count_writeback),
@@ -799,6 +801,7 @@ module pfe_top
     .fill_sent_entry   (fill_sent_entry),
     .space             (db_space),
     .discard_space     (discard_space),
+    .discard_pending   (discard_pending),
     .idle              (db_idle)
   );
 

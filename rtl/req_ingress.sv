@@ -48,10 +48,21 @@ module req_ingress
   assign accept = fab_req_valid & fab_req_ready;
   assign incoming = {fab_req_line, fab_req_id, fab_req_write};
 
-  // The signature is formed from the port so the counters see the request in its acceptance cycle.
-  assign pred_req_valid = accept;
-  assign pred_req_sig = {fab_req_id, fab_req_line[4:0]};
-  assign pred_req_bank = line_bank(fab_req_line);
+  // The prediction request leaves from flops one cycle after acceptance. The counters sit far from
+  // the fabric pins, and the prediction still reaches C3 in time (the tag pipe takes it as it
+  // arrives).
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pred_req_valid <= 1'b0;
+    end else begin
+      pred_req_valid <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pred_req_sig <= {fab_req_id, fab_req_line[4:0]};
+    pred_req_bank <= line_bank(fab_req_line);
+  end
 
   // SKID AND C0 CONTROL
   assign c0_free = ~c0_valid | c0_take;
@@ -68,8 +79,12 @@ module req_ingress
     end
   end
 
+  // fab_req_valid arrives late in the cycle, so the data registers do not wait for it. C0 loads
+  // whenever it is free and c0_valid tells whether the load was real. A skid entry that is free
+  // after this cycle's pop takes the port's data each cycle, which is harmless when nothing is
+  // accepted. Entry 0 is the head, and a push lands behind whatever stays after the pop.
   always_ff @(posedge clk) begin
-    if (c0_load) begin
+    if (c0_free) begin
       if (skid_count != 2'd0) begin
         {c0_line, c0_id, c0_write} <= skid[0];
       end else begin
@@ -78,17 +93,15 @@ module req_ingress
     end
   end
 
-  // Entry 0 is the head. A push lands behind whatever stays after this cycle's pop.
   always_ff @(posedge clk) begin
-    if (skid_pop) begin
-      skid[0] <= skid[1];
-    end
-    if (skid_push) begin
-      if (skid_count_next == 2'd1) begin
-        skid[0] <= incoming;
-      end else begin
-        skid[1] <= incoming;
+    if (skid_count == 2'd2) begin
+      if (skid_pop) begin
+        skid[0] <= skid[1];
       end
+    end else if (skid_count == 2'd0 || skid_pop) begin
+      skid[0] <= incoming;
+    end else begin
+      skid[1] <= incoming;
     end
   end
 

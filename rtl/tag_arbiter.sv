@@ -95,6 +95,9 @@ module tag_arbiter
   logic [FILL_PTR_W:0]     fill_count_next;
   logic [3:0]              fill_age;
   logic                    fill_pop;
+  logic [FILL_PTR_W-1:0]   fill_second;       // the entry behind the head
+  logic [MQ_W-1:0]         head_entry;        // registered copy of the head
+  logic                    head_error;
   logic [SET_W-1:0]        head_set;
 
   // RETRY SLOTS
@@ -107,6 +110,8 @@ module tag_arbiter
   logic [RETRY_SLOTS-1:0]             slot_pred_dead;
   logic [RETRY_SLOTS-1:0]             slot_pred_known;
   logic [RETRY_SLOTS-1:0][1:0]        slot_wait;
+  logic [RETRY_SLOTS-1:0]             slot_valid_next;
+  logic [RETRY_SLOTS-1:0][1:0]        slot_wait_next;
   logic [RETRY_SLOTS-1:0][MQ_W-1:0]   slot_entry;
   logic [RETRY_SLOTS*RETRY_SLOTS-1:0] slot_older;    // bit RETRY_SLOTS*i+j: slot j is older than slot i
   logic [RETRY_SLOTS-1:0]             slot_eligible;
@@ -156,8 +161,8 @@ module tag_arbiter
   endfunction
 
   // FILL QUEUE
-  assign head_set = fill_set[fill_read];
   assign fill_pop = grant_fill;
+  assign fill_second = fill_read + FILL_PTR_W'(1);
   assign fill_count_next = fill_count + (FILL_PTR_W+1)'(fill_push) - (FILL_PTR_W+1)'(fill_pop);
 
   always_ff @(posedge clk) begin
@@ -165,6 +170,21 @@ module tag_arbiter
       fill_entry[fill_write] <= fill_push_entry;
       fill_error[fill_write] <= fill_push_error;
       fill_set[fill_write] <= fill_push_set;
+    end
+  end
+
+  // The head is kept in its own register, so the set compares and the miss-queue read of a fill
+  // operation start from flops. A pop takes the entry behind the head, or the new entry when the
+  // queue would be left empty.
+  always_ff @(posedge clk) begin
+    if (fill_pop && fill_count != (FILL_PTR_W+1)'(1)) begin
+      head_entry <= fill_entry[fill_second];
+      head_error <= fill_error[fill_second];
+      head_set <= fill_set[fill_second];
+    end else if (fill_push && (fill_pop || fill_count == '0)) begin
+      head_entry <= fill_push_entry;
+      head_error <= fill_push_error;
+      head_set <= fill_push_set;
     end
   end
 
@@ -190,7 +210,7 @@ module tag_arbiter
     end
   end
 
-  assign fill_read_entry = fill_entry[fill_read];
+  assign fill_read_entry = head_entry;
 
   // RETRY SLOT CONDITIONS
   always_comb begin
@@ -305,7 +325,7 @@ module tag_arbiter
       issue_id = fill_read_id;
       issue_op_write = fill_read_write;
       issue_entry = fill_read_entry;
-      issue_error = fill_error[fill_read];
+      issue_error = head_error;
       issue_way = fill_read_way;
       issue_entry_prefetch = fill_read_prefetch;
     end else if (grant_slot) begin
@@ -377,10 +397,33 @@ module tag_arbiter
     end
   end
 
+  // The reservation flag feeds the allocation decision at C4 of both banks, so it is registered from
+  // the slot state that the edge will leave.
   always_comb begin
-    waiting_free = 1'b0;
-    for (int i = 0; i < RETRY_SLOTS; i++) begin
-      waiting_free = waiting_free | (slot_valid[i] & (slot_wait[i] == WAIT_FREE));
+    slot_valid_next = slot_valid;
+    slot_wait_next = slot_wait;
+    if (retry_done) begin
+      slot_valid_next[retry_slot] = 1'b0;
+    end
+    if (retry_fail && retry_from_slot) begin
+      slot_wait_next[retry_slot] = retry_wait;
+    end
+    if (retry_fail && !retry_from_slot) begin
+      slot_valid_next[slot_free] = 1'b1;
+      slot_wait_next[slot_free] = retry_wait;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || init_busy) begin
+      waiting_free <= 1'b0;
+    end else begin
+      waiting_free <= 1'b0;
+      for (int i = 0; i < RETRY_SLOTS; i++) begin
+        if (slot_valid_next[i] && slot_wait_next[i] == WAIT_FREE) begin
+          waiting_free <= 1'b1;
+        end
+      end
     end
   end
 

@@ -354,14 +354,17 @@ module tag_pipe
   end
 
   // Predictions return in acceptance order, so each new demand takes the next one here. A demand
-  // from a retry slot carries the one it took on its first pass.
+  // from a retry slot carries the one it took on its first pass. The prediction of a demand that
+  // went through C0 without waiting arrives in its C3 cycle, so an empty FIFO passes it straight on.
   logic [1:0]  pred_fifo [8];
   logic [2:0]  pred_read;
   logic [2:0]  pred_write;
   logic [3:0]  pred_count;
   logic        pred_pop;
+  logic        pred_ready;
 
   assign pred_pop = c3_valid & (c3_op.kind == OP_DEMAND) & ~c3_op.from_slot;
+  assign pred_ready = (pred_count != 4'd0) | pred_push;
 
   always_ff @(posedge clk) begin
     if (pred_push) begin
@@ -376,15 +379,18 @@ module tag_pipe
       pred_count <= '0;
     end else begin
       pred_write <= pred_write + 3'(pred_push);
-      pred_read <= pred_read + 3'(pred_pop & (pred_count != 4'd0));
-      pred_count <= pred_count + 4'(pred_push) - 4'(pred_pop & (pred_count != 4'd0));
+      pred_read <= pred_read + 3'(pred_pop & pred_ready);
+      pred_count <= pred_count + 4'(pred_push) - 4'(pred_pop & pred_ready);
     end
   end
 
   always_comb begin
-    if (pred_pop) begin
-      c3_pred_dead = pred_fifo[pred_read][1] & (pred_count != 4'd0);
-      c3_pred_known = pred_fifo[pred_read][0] & (pred_count != 4'd0);
+    if (pred_pop && pred_count != 4'd0) begin
+      c3_pred_dead = pred_fifo[pred_read][1];
+      c3_pred_known = pred_fifo[pred_read][0];
+    end else if (pred_pop) begin
+      c3_pred_dead = pred_push & pred_dead;
+      c3_pred_known = pred_push & pred_known;
     end else begin
       c3_pred_dead = c3_op.pred_dead;
       c3_pred_known = c3_op.pred_known;
@@ -400,7 +406,6 @@ module tag_pipe
 
   victim_select u_victim (
     .clk             (clk),
-    .load            (c3_valid),
     .parity_ok       (c3_parity_ok),
     .state           (c3_state),
     .dead            (c3_dead),
@@ -426,27 +431,29 @@ module tag_pipe
   logic                     c4_first_live;
   logic                     c4_first_pending;
 
+  // These load every cycle, like the victim choice. Everything read from them at C4 is qualified
+  // by c4_valid, and C3 holds still while it is empty, so c3_valid only has to reach the stage
+  // valid, the prediction pop and the data clock gate. As an enable of some 150 flops it was late
+  // into the tag-port interlock.
   always_ff @(posedge clk) begin
-    if (c3_valid) begin
-      c4_op <= c3_op;
-      c4_op.pred_dead <= c3_pred_dead;
-      c4_op.pred_known <= c3_pred_known;
-      c4_line_hit <= c3_match.line_hit;
-      c4_line_entry <= c3_match.line_entry;
-      c4_victim_hit <= c3_match.victim_hit;
-      c4_victim_entry <= c3_match.victim_entry;
-      c4_hit_live <= c3_hit_live;
-      c4_hit_pending <= c3_hit_pending;
-      c4_any_live <= |c3_hit_live;
-      c4_any_pending <= |c3_hit_pending;
-      c4_merge <= c3_match.line_hit & c3_match.mergeable & (|c3_hit_pending);
-      c4_conflict <= c3_match.line_hit | c3_match.victim_hit | (|c3_hit_live) | (|c3_hit_pending);
-      c4_parity_error <= ~c3_parity_ok;
-      c4_any_parity_error <= ~&c3_parity_ok;
-      c4_update <= c3_update;
-      c4_first_live <= |(c3_hit_live & c3_first_use);
-      c4_first_pending <= |(c3_hit_pending & c3_first_use);
-    end
+    c4_op <= c3_op;
+    c4_op.pred_dead <= c3_pred_dead;
+    c4_op.pred_known <= c3_pred_known;
+    c4_line_hit <= c3_match.line_hit;
+    c4_line_entry <= c3_match.line_entry;
+    c4_victim_hit <= c3_match.victim_hit;
+    c4_victim_entry <= c3_match.victim_entry;
+    c4_hit_live <= c3_hit_live;
+    c4_hit_pending <= c3_hit_pending;
+    c4_any_live <= |c3_hit_live;
+    c4_any_pending <= |c3_hit_pending;
+    c4_merge <= c3_match.line_hit & c3_match.mergeable & (|c3_hit_pending);
+    c4_conflict <= c3_match.line_hit | c3_match.victim_hit | (|c3_hit_live) | (|c3_hit_pending);
+    c4_parity_error <= ~c3_parity_ok;
+    c4_any_parity_error <= ~&c3_parity_ok;
+    c4_update <= c3_update;
+    c4_first_live <= |(c3_hit_live & c3_first_use);
+    c4_first_pending <= |(c3_hit_pending & c3_first_use);
   end
 
   clock_gate u_c4_gate (

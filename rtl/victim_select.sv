@@ -3,7 +3,6 @@ module victim_select
   import pfe_pkg::*;
 (
   input  logic                     clk,
-  input  logic                     load,          // C3 holds a lookup
 
   // C3 WAY FIELDS
   input  logic [WAYS-1:0]          parity_ok,
@@ -28,11 +27,17 @@ module victim_select
   logic [7:0]      present;
   logic [2:0]      largest;
 
+  logic            dead_dirty;
+  logic            oldest_dirty;
+
   logic [WAYS-1:0] invalid_q;
   logic [WAYS-1:0] dead_q;
   logic [WAYS-1:0] oldest_q;
   logic [2:0]      largest_q;
-  logic [WAYS-1:0] dirty_q;
+  logic            any_invalid_q;
+  logic            any_dead_q;
+  logic            dead_dirty_q;      // the lowest predicted-dead way is dirty
+  logic            oldest_dirty_q;    // the lowest way of the largest RRPV is dirty
   logic            found_q;
   logic            reusable_q;
 
@@ -84,16 +89,24 @@ module victim_select
     end
   end
 
+  // Whether the victim is dirty decides the data-bank command at C4, so it is settled here for the
+  // two classes that can hold a dirty way. An invalid way is never dirty.
+  assign dead_dirty = |(lowest_onehot16(dead_mask) & dirty);
+  assign oldest_dirty = |(lowest_onehot16(oldest_mask) & dirty);
+
+  // No load enable: C3 holds still while it is empty, and C4 reads the choice only for a valid
+  // operation.
   always_ff @(posedge clk) begin
-    if (load) begin
-      invalid_q <= invalid_mask;
-      dead_q <= dead_mask;
-      oldest_q <= oldest_mask;
-      largest_q <= largest;
-      dirty_q <= dirty;
-      found_q <= |{invalid_mask, live};
-      reusable_q <= |{invalid_mask, dead_mask};
-    end
+    invalid_q <= invalid_mask;
+    dead_q <= dead_mask;
+    oldest_q <= oldest_mask;
+    largest_q <= largest;
+    any_invalid_q <= |invalid_mask;
+    any_dead_q <= |dead_mask;
+    dead_dirty_q <= dead_dirty;
+    oldest_dirty_q <= oldest_dirty;
+    found_q <= |{invalid_mask, live};
+    reusable_q <= |{invalid_mask, dead_mask};
   end
 
   // C4 CHOICE
@@ -102,9 +115,9 @@ module victim_select
   assign oldest_first = lowest_onehot16(oldest_q);
 
   always_comb begin
-    if (invalid_q != '0) begin
+    if (any_invalid_q) begin
       victim_onehot = invalid_first;
-    end else if (dead_q != '0) begin
+    end else if (any_dead_q) begin
       victim_onehot = dead_first;
     end else begin
       victim_onehot = oldest_first;
@@ -112,13 +125,11 @@ module victim_select
   end
 
   assign victim_way = index16(victim_onehot);
-
-  // An invalid way is never dirty, so only the other two classes are looked at, side by side.
-  assign victim_dirty = (invalid_q == '0) & ((dead_q != '0) ? |(dead_first & dirty_q) : |(oldest_first & dirty_q));
+  assign victim_dirty = ~any_invalid_q & (any_dead_q ? dead_dirty_q : oldest_dirty_q);
 
   // Some live way always holds the largest value, so a victim exists when any way is invalid or live.
   assign victim_found = found_q;
   assign victim_reusable = reusable_q;
-  assign age = ((invalid_q == '0) && (dead_q == '0)) ? (3'd7 - largest_q) : 3'd0;
+  assign age = (~any_invalid_q & ~any_dead_q) ? (3'd7 - largest_q) : 3'd0;
 
 endmodule
