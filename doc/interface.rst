@@ -448,8 +448,8 @@ The memory controller must:
   and its fill has not, including in a cycle in which that fill is presented.
 
 ``mc_fill_ready`` is low in reset, and also when the fill queue of either tag
-bank has fewer than three free places of eight, or when more than two
-discards wait for the command port. A fill is checked in the cycle after it
+bank has fewer than three free places of eight, or when more than one
+discard waits for the command port. A fill is checked in the cycle after it
 was taken. It is answered with ``DISCARD`` (mq = its tag) and counted in
 ``STALE_FILLS`` if the drain was running when it was taken, or if the entry
 of its tag is not waiting for a fill.
@@ -974,7 +974,7 @@ Miss queue and ports
    * - ``db_cmd_ready`` low.
      - Commands wait in their FIFOs in order, and none is lost. A bank whose
        FIFO would hold more than 3 commands after the edge is granted no tag
-       port, and ``mc_fill_ready`` falls once more than two discards wait, so
+       port, and ``mc_fill_ready`` falls once more than one discard waits, so
        ``fab_req_ready`` falls as the ingress fills.
    * - ``mc_req_ready`` low.
      - The request presented stays presented. Requests that become ready

@@ -33,7 +33,7 @@ Units
    * - ``req_ingress``
      - Fabric valid/ready with a two-entry skid buffer, the C0 register shared
        by both banks, bank steering by address bit 6, and the dead-block
-       prediction request in the acceptance cycle.
+       prediction request one cycle after acceptance.
    * - ``tag_arbiter`` (x2)
      - One tag-port operation per bank and cycle, by the priority below, with
        the same-set interlock, four retry slots and the fill-completion queue.
@@ -278,9 +278,13 @@ request (edge 0), when nothing stalls it.
      - The set write holds the tag port, if anything in the set changed. A
        fill operation marks its entry's fill written at edge 7.
 
-The prediction for a demand returns in cycle 2, a cycle before C3 needs it.
-Each bank keeps the predictions in a FIFO of eight, and each new demand takes
-the next one at C3, so a demand held at C0 keeps its own prediction.
+The prediction request leaves ``req_ingress`` from flops loaded at the
+acceptance edge, so the fabric pins never reach the counter tables in the
+south-east corner. The prediction for a demand returns in cycle 3, the cycle
+in which C3 needs it. Each bank keeps the predictions in a FIFO of eight, and
+each new demand takes the next one at C3, or the one arriving in that cycle
+when the FIFO is empty. A demand held at C0 therefore keeps its own
+prediction.
 
 The set write is one cycle after C5 for throughput. With requests alternating
 banks, each bank starts a lookup every second cycle, and a lookup in cycle t
@@ -482,7 +486,7 @@ running when it was taken, or the entry of its tag is not valid, issued and
 still without a fill, it is answered with ``DISCARD`` and counted in
 ``STALE_FILLS``. Otherwise it joins the fill-completion queue (eight places)
 of the entry's bank. ``mc_fill_ready`` falls when either bank's queue has
-fewer than three free places or more than two discards wait. ``FILL_ERRORS``
+fewer than three free places or more than one discard waits. ``FILL_ERRORS``
 is counted when the fill operation reaches C5, and ``ERROR_LOG`` then records
 the entry's line. A dirty victim's write-back goes ahead after a fill error,
 because its data was read before the fill arrived.

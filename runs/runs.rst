@@ -1,0 +1,90 @@
+Runs
+====
+
+Every run that decided something, with the commit of its RTL and scripts.
+Timing is func mode at SS (0.63 V, 100 C) with 5% OCV and 32 ps of setup
+uncertainty. Up to placement the clocks are ideal and wires are estimated
+from placement. Area is placed standard-cell area without macros, taps or
+fill. Runs P1 to P5 stopped at detailed placement, so they have no hold,
+overflow or DRC figure of their own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+     - record
+   * - S8, S16, S24
+     - 71d99d2
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 64,840 / 67,132 / 69,579
+     -
+     - `TRAIN_REGIONS <2026-12-20-train-regions.rst>`_
+   * - P1
+     - 71d99d2
+     - detailed placement
+     - -36.1
+     - -1,347.5
+     -
+     -
+     -
+     - 67,775
+     - 10,214
+     - `placement <2026-12-20-placement.rst>`_
+   * - P2
+     - 71d99d2 and first path fixes
+     - detailed placement
+     - +54.8
+     - 0
+     -
+     -
+     -
+     -
+     -
+     - `placement <2026-12-20-placement.rst>`_
+   * - P3
+     - as P2 and C4 enables
+     - detailed placement
+     - -12.7
+     - -420
+     -
+     -
+     -
+     -
+     -
+     - `placement <2026-12-20-placement.rst>`_
+   * - P4
+     - as P3, ingress data path
+     - detailed placement
+     - +22.4
+     - 0
+     -
+     -
+     -
+     -
+     -
+     - `placement <2026-12-20-placement.rst>`_
+   * - P5
+     - c7e90b1
+     - detailed placement
+     - +95.0
+     - 0
+     -
+     -
+     -
+     - 63,285
+     - 9,568
+     - `placement <2026-12-20-placement.rst>`_
