@@ -26,6 +26,7 @@ module pfe_tb;
   localparam logic [31:0] REG_STALE_FILLS = 32'h048;
   localparam logic [31:0] REG_FILL_ERRORS = 32'h04C;
   localparam logic [31:0] REG_PARITY_ERRORS = 32'h050;
+  localparam logic [31:0] REG_RETRIES = 32'h05C;
   localparam logic [31:0] REG_ERROR_LOG = 32'h060;
   localparam logic [31:0] REG_ERROR_INJECT = 32'h064;
   localparam logic [31:0] REG_COUNTER_CLEAR = 32'h06C;
@@ -1470,6 +1471,7 @@ module pfe_tb;
 
     $display("FIGURE lookup_cycles %0d", longest);
     dead_block_check();
+    live_signature_check();
     final_checks();
   endtask
 
@@ -1508,6 +1510,34 @@ module pfe_tb;
     end
     if (dead_first == 0)
       fail("a line of a requester trained dead was never the victim ahead of the re-reference order");
+  endtask
+
+  // Requester 0x6B reads eight lines in each of two sampled sets of bank 1
+  // that differ only in line bit 3 (sets 0b and 0f), so each set fills its
+  // own eight sampler entries and nothing is evicted. Neither signature may
+  // become dead, so in three sets of its first offset a line of 0x6B must
+  // survive the next miss, which takes way 0 by the re-reference order.
+  task automatic live_signature_check();
+    for (int k = 0; k < 8; k++) begin
+      send(line_at(21'h7400 + 21'(k), 1'b1, 8'h0B), 1'b0, 0, 8'h6B);
+      wait_quiet(24);
+      send(line_at(21'h7410 + 21'(k), 1'b1, 8'h0F), 1'b0, 0, 8'h6B);
+      wait_quiet(24);
+    end
+    for (int trial = 0; trial < 3; trial++) begin
+      logic [7:0] set_index;
+      set_index = 8'h2B + 8'(trial * 8'h10);
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int k = 0; k < 15; k++)
+          send(line_at(21'h7500 + 21'(k), 1'b1, set_index), 1'b0, 0, 8'h33);
+        send(line_at(21'h7580, 1'b1, set_index), 1'b0, 0, 8'h6B);
+        wait_quiet(24);
+      end
+      send(line_at(21'h7600, 1'b1, set_index), 1'b0);
+      wait_quiet(24);
+      if (mirror_find(line_at(21'h7580, 1'b1, set_index)) < 0)
+        fail($sformatf("a line of requester 0x6B, whose sampler entries were never evicted, was the victim in set %h", set_index));
+    end
   endtask
 
   // HAZARDS
@@ -1641,6 +1671,31 @@ module pfe_tb;
       wait_quiet(16);
     end
 
+    // a write that merges into a prefetch entry of bank 0 that took the last
+    // free entry: fourteen misses of bank 0 and the trigger hold entries 0 to
+    // 14, line 1 of the region is present, so the probe of line 2 takes the
+    // last one
+    send(30'h00E0_3001, 1'b0);
+    wait_quiet(16);
+    train_regions(30'h00E0_3000, 1, 8, 30'h00E1_C000);
+    hold_fills = 1'b1;
+    for (int k = 0; k < 14; k++)
+      send(line_at(21'h3D00 + 21'(k), 1'b0, 8'(8'hE0 + k)), 1'b0);
+    wait_cycles(100);
+    send(30'h00E0_3000, 1'b0);
+    wait_cycles(150);
+    begin
+      logic [31:0] status;
+      reg_read(REG_STATUS, status);
+      if (status[8:4] != 5'd16 || status_prefetch_entries(status) != 1)
+        fail($sformatf("STATUS shows %0d entries, %0d of them prefetches, after a trigger into the last free entry; 16 and 1 expected",
+                       status[8:4], status_prefetch_entries(status)));
+    end
+    send(30'h00E0_3002, 1'b1);
+    wait_cycles(60);
+    hold_fills = 1'b0;
+    wait_quiet(16);
+
     // demands, writes among them, that merge into prefetch entries whose fills are held
     for (int r = 0; r < 6; r++) begin
       hold_fills = 1'b1;
@@ -1726,6 +1781,25 @@ module pfe_tb;
       send(30'h0040_0000 + 30'(k), 1'b0);
     wait_quiet(32);
 
+    // the last free entry, with no retry slot waiting for one, goes to a new
+    // demand of either bank at its first lookup
+    for (int bank = 0; bank < 2; bank++) begin
+      logic [31:0] retries_before;
+      hold_fills = 1'b1;
+      for (int k = 0; k < 15; k++)
+        send(line_at(21'h4400 + 21'(bank * 32 + k), bank == 0, 8'(k * 7 + 3)), 1'b0);
+      wait_cycles(200);
+      reg_read(REG_RETRIES, retries_before);
+      send(line_at(21'h4480 + 21'(bank), bank == 1, 8'h99), 1'b0);
+      wait_cycles(100);
+      reg_read(REG_STATUS, status);
+      if (status[8:4] != 5'd16)
+        fail($sformatf("STATUS shows %0d miss-queue entries after a bank %0d miss into the last free one, expected 16", status[8:4], bank));
+      reg_expect(REG_RETRIES, '1, retries_before, $sformatf("RETRIES after a bank %0d miss into the last free entry", bank));
+      hold_fills = 1'b0;
+      wait_quiet(32);
+    end
+
     // full miss queue: fills held, more misses than entries
     hold_fills = 1'b1;
     for (int k = 0; k < 24; k++)
@@ -1742,6 +1816,7 @@ module pfe_tb;
     reg_write(REG_CTRL, 32'h3);
     reg_write(REG_ISSUE_INTERVAL, 1);
     train_regions(30'h0100_0000, 4, 32, 30'h0110_0000);
+    reg_write(REG_BANK_CAP, 4);
     hold_fills = 1'b1;
     for (int r = 0; r < 3; r++)
       send(30'h0100_0000 + 30'(r * 32), 1'b0, 80);
@@ -1750,6 +1825,14 @@ module pfe_tb;
     if (status_prefetch_entries(status) != 12 || status[8:4] != 5'd15)
       fail($sformatf("STATUS shows %0d entries, %0d of them prefetches; 3 demand misses and 12 prefetches expected",
                      status[8:4], status_prefetch_entries(status)));
+
+    // demands merge into the twelve prefetch entries after their reads were
+    // issued, so each fill must still give back its DRAM bank's count (DRAM
+    // banks 0 to 2, tried again with BANK_CAP 1 below)
+    for (int r = 0; r < 3; r++)
+      for (int k = 1; k <= 4; k++)
+        send(30'h0100_0000 + 30'(r * 32 + k), 1'b0);
+    wait_cycles(60);
     for (int k = 0; k < 600; k++)
       send(30'h0040_0000 + 30'(k % 512), k % 5 == 0);
     wait_cycles(60);
@@ -1765,6 +1848,8 @@ module pfe_tb;
     wait_cycles(200);
     hold_fills = 1'b0;
     wait_quiet(32);
+
+    reg_write(REG_BANK_CAP, 2);
 
     // data-bank backpressure: a long stall, then random ready
     reg_write(REG_CTRL, 32'h3);
@@ -1782,23 +1867,24 @@ module pfe_tb;
 
     // bank buffers: one prefetch read per DRAM bank, so one per region
     reg_write(REG_ISSUE_INTERVAL, 1);
-    train_regions(30'h0120_2000, 2, 32, 30'h0130_0000);
+    train_regions(30'h0120_2000, 3, 32, 30'h0130_0000);
     reg_write(REG_BANK_CAP, 1);
     hold_fills = 1'b1;
     send(30'h0120_2000, 1'b0);
     send(30'h0120_2020, 1'b0, 80);
+    send(30'h0120_2040, 1'b0, 80);
     wait_cycles(300);
     reg_read(REG_STATUS, status);
-    if (status_prefetch_entries(status) != 8)
-      fail($sformatf("STATUS shows %0d prefetch entries after two triggers, expected 8", status_prefetch_entries(status)));
+    if (status_prefetch_entries(status) != 12)
+      fail($sformatf("STATUS shows %0d prefetch entries after three triggers, expected 12", status_prefetch_entries(status)));
     begin
       int prefetch_reads;
       prefetch_reads = 0;
       for (int t = 0; t < 16; t++)
         if (read_busy[t] && read_prefetch[t])
           prefetch_reads++;
-      if (prefetch_reads != 2)
-        fail($sformatf("%0d prefetch reads outstanding in two DRAM banks with BANK_CAP 1", prefetch_reads));
+      if (prefetch_reads != 3)
+        fail($sformatf("%0d prefetch reads outstanding in three DRAM banks with BANK_CAP 1", prefetch_reads));
     end
     hold_fills = 1'b0;
     wait_quiet(32);
