@@ -38,9 +38,12 @@ Runs are recorded in `runs/runs.rst`.
 | memory issue | one fill per 8 cycles | `fill_per_kcycle` 125 | bench, c7e90b1 |
 | lookup latency | at most 6 cycles | `lookup_cycles` 6 | bench, c7e90b1 |
 | size | about 49,000 instances (ceiling 98,000) | 64,152 cells synthesized, 63,285 placed | P5, c7e90b1 |
+| bench coverage | 90% of lines and branches | 98.3% of lines, 97.2% of branches | coverage run, 3282ac7 |
+| mutants | 85% of 30, 70% of 20 in control logic | 27 of 30, 16 of 20 | mutants run, 3282ac7 |
 
 The bench figures come from `signoff run signoff/pfe.toml --only lock,design,bench`,
-which passes all 12 runs. The placement figures are estimates before the
+which passes all 12 runs in about 6 s of simulation. Coverage and mutants come
+from sign-off's own checks on the same bench. The placement figures are estimates before the
 clock tree and extraction, and the SRAM timing rests on the kit's
 typical-only macro views.
 
