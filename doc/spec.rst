@@ -1089,15 +1089,19 @@ feedthrough, and the counters against the events seen.
        toggling every cycle. It gives the activity for power.
    * - ``test=latency``
      - Single requests on an idle block: hits, write hits and misses with a
-       dirty victim in both banks (``lookup_cycles``).
+       dirty victim in both banks (``lookup_cycles``), then a requester
+       trained dead in two sampled sets whose lines must be chosen first.
    * - ``test=hazards``
      - Back-to-back demands for one line, demands racing prefetches, same-set
        misses 0 to 3 cycles apart, a long same-set burst under load, reads
        just behind the eviction of their dirty line, a dirty victim with 15
-       entries held.
+       entries held, a write merging into a prefetch entry that took the
+       last free entry.
    * - ``test=full``
      - A full miss queue, hits at full rate with 12 prefetches and 3 demand
-       misses held, ``db_cmd_ready`` low for 600 cycles, ``BANK_CAP`` 1.
+       misses held, ``db_cmd_ready`` low for 600 cycles, ``BANK_CAP`` 1, the
+       last entry taken by the other bank without a retry, and merged
+       prefetches giving back their DRAM-bank count.
    * - ``test=errors``
      - Parity error by ``ERROR_INJECT``, fill errors on demand and prefetch
        reads, ``COUNTER_CLEAR``, AHB errors.
