@@ -7,6 +7,7 @@ SIGNOFF_THREADS ?= 8
 .DEFAULT_GOAL := ci
 
 include flow/flow.mk
+include flow/backend.mk
 include model/model.mk
 
 .PHONY: ci cases bench

@@ -88,3 +88,25 @@ overflow or DRC figure of their own.
      - 63,285
      - 9,568
      - `placement <2026-12-20-placement.rst>`_
+   * - B6
+     - 71d99d2, flow 563e12e
+     - clock tree
+     - -78.8
+     - -6,610
+     - -36.3 (SS), -25.1 (FF)
+     -
+     -
+     - 74,375
+     -
+     - `back-end trial <2026-12-20-backend-trial.rst>`_
+   * - B7
+     - as B6
+     - detailed route, stopped
+     - +5.2 (repair's estimate at global route)
+     -
+     -
+     - 0
+     - 22,782 after the first pass
+     -
+     -
+     - `back-end trial <2026-12-20-backend-trial.rst>`_

@@ -1,0 +1,67 @@
+PFE_BACKEND_THREADS ?= 6
+PFE_HANDOFF         ?= $(PFE_BUILD)/handoff
+
+# SETTINGS
+PFE_SRAM_OFFSET_PS := 40
+PFE_CORNERS        := slow typical fast
+PFE_SIGNOFF_OUT    ?= build/backend/signoff
+
+export PFE_BACKEND_THREADS PFE_SRAM_OFFSET_PS
+
+.PHONY: cts route final handoff own-checks backend backend-signoff
+
+cts: $(PFE_BUILD)/4_cts.odb
+route: $(PFE_BUILD)/5_route.odb
+final: $(PFE_BUILD)/6_final.odb $(PFE_BUILD)/6_final.gds
+handoff: $(PFE_HANDOFF)/stamp
+backend: final handoff own-checks
+
+# CLOCK TREE
+$(PFE_BUILD)/stamps/cts: $(PFE_BUILD)/placed.odb pfe-force
+	$(call pfe_stamp,$(filter-out pfe-force,$^) $(PFE_FLOW)/settings.tcl $(PFE_FLOW)/corners.tcl $(PFE_FLOW)/cts.tcl $(PFE_SDC),PFE_SRAM_OFFSET_PS)
+
+$(PFE_BUILD)/4_cts.odb: $(PFE_BUILD)/stamps/cts
+	$(call pfe_openroad,cts.tcl,4_cts)
+	@cat $(PFE_BUILD)/reports/cts_clocks_repaired.txt
+
+# ROUTING AND FILL
+# One session routes and fills; a route that leaves overflow or violations writes neither file.
+$(PFE_BUILD)/stamps/route: $(PFE_BUILD)/4_cts.odb pfe-force
+	$(call pfe_stamp,$(filter-out pfe-force,$^) $(PFE_FLOW)/settings.tcl $(PFE_FLOW)/corners.tcl $(PFE_FLOW)/route.tcl $(PFE_SDC),)
+
+$(PFE_BUILD)/5_route.odb $(PFE_BUILD)/6_final.odb &: $(PFE_BUILD)/stamps/route
+	$(call pfe_openroad,route.tcl,5_route)
+	@cat $(PFE_BUILD)/reports/route_figures.txt
+
+# GDS AND HAND-OFF VIEWS
+$(PFE_BUILD)/6_final.gds: $(PFE_BUILD)/6_final.odb $(PFE_FLOW)/finish.tcl
+	@mkdir -p $(PFE_LOGS)
+	PFE_VIEW=layout $(OPENROAD) -log $(PFE_LOGS)/6_layout.log $(PFE_FLOW)/finish.tcl > /dev/null || { tail -20 $(PFE_LOGS)/6_layout.log; exit 1; }
+
+PFE_MODE_FILES := $(wildcard constraints/*.sdc)
+
+$(PFE_HANDOFF)/stamp: $(PFE_BUILD)/6_final.gds $(PFE_MODE_FILES)
+	@for corner in $(PFE_CORNERS); do \
+	  PFE_VIEW=corner PFE_VIEW_CORNER=$$corner $(OPENROAD) -log $(PFE_LOGS)/6_views_$$corner.log $(PFE_FLOW)/finish.tcl > /dev/null \
+	    || { tail -20 $(PFE_LOGS)/6_views_$$corner.log; exit 1; }; \
+	done
+	@for sdc in $(PFE_MODE_FILES); do \
+	  PFE_VIEW=mode PFE_MODE_SDC=$$sdc $(OPENROAD) -log $(PFE_LOGS)/6_sdc_$$(basename $$sdc .sdc).log $(PFE_FLOW)/finish.tcl > /dev/null \
+	    || { tail -20 $(PFE_LOGS)/6_sdc_$$(basename $$sdc .sdc).log; exit 1; }; \
+	done
+	@ls $(PFE_HANDOFF)
+	@touch $@
+
+# OWN CHECKS
+# Scan shift and four-state simulations of the final netlist, and the targets that sign-off does
+# not measure. The metrics read sign-off's power report of the same layout.
+own-checks: $(PFE_BUILD)/6_final.gds
+	python3 scripts/scan_shift_sim --netlist $(PFE_HANDOFF)/$(PFE_TOP).v --chains $(PFE_BUILD)/reports/scan_chains.txt \
+	  --work $(PFE_BUILD)/own/scan
+	python3 scripts/xcheck --netlist $(PFE_HANDOFF)/$(PFE_TOP).v --work $(PFE_BUILD)/own/xcheck
+	python3 scripts/metrics.py --def $(PFE_BUILD)/6_final.def --netlist $(PFE_BUILD)/1_synth.v \
+	  --lef-dir $(PLATFORM_DIR)/lef --power $(PFE_SIGNOFF_OUT)/power/instances.tsv \
+	  --scan-report $(PFE_BUILD)/reports/scan_chains.txt --utilization $(PFE_UTILIZATION)
+
+backend-signoff: final
+	$(SIGNOFF) run $(CONFIG) -j 6 --out $(PFE_SIGNOFF_OUT)
