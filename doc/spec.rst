@@ -1128,6 +1128,25 @@ write in one cycle, or dead-block predictions against the model, because none
 of these can be seen at the ports without internal timing or a faulty macro
 model.
 
+Sign-off's mutant draw on this bench catches 27 of 30 mutants over all
+modules and 16 of 20 in control logic. Seven survive, and each is a weakness
+of the bench that is still open:
+
+- four in the confidence and counter saturation of ``region_train`` and
+  ``train_table``, which change only how many prefetches a trained region
+  sends after many rounds of training;
+- a wrong 2-bit counter updated in counter table 2, which shows for one
+  signature only;
+- the prediction-known bit of a retry slot never loaded, which shows only in
+  the dead bit of a demand that went through a retry slot;
+- the MBIST drain wait one cycle shorter, which no run sees at the ports.
+
+Line and branch coverage of all runs together is 98.3% and 97.2%. What is
+left is mostly ``CLK_UP`` read while clk is down, the TAP's Pause-IR and
+Exit2-IR states, a stop of MBIST during its drain, the first-fail capture of
+a faulty macro, counter saturation in the region trainer, and the
+``test_mode`` bypass of the reset synchronizer.
+
 Floorplan
 ---------
 
