@@ -28,8 +28,8 @@ Runs are recorded in `runs/runs.rst`.
 | main clock | 937.5 MHz (1.0667 ns) | func setup WNS +95.0 ps at SS after placement, ideal clocks | P5, c7e90b1 |
 | setup at SS, 0.63 V, 100 C, 5% OCV, 32 ps | no negative slack | placement only (above); not routed | P5, c7e90b1 |
 | hold at SS and FF, 8 ps | no negative slack | -36.3 ps at SS, -25.1 at FF after the trial clock tree, before routing | B6, 71d99d2 |
-| modes | func, shift, capture, bist | four SDCs; early checks pass in every mode | early run, e0a911b |
-| port budgets | west 480 ps, east 375, south 535, GPU 585 per side, AHB 1.25 ns, TAP and scan half period | in the SDCs at the mean clock arrival; sdc check passes | early run, e0a911b |
+| modes | func, shift, capture, bist | four SDCs; early checks pass in every mode | CI early run, 7f0e561 |
+| port budgets | west 480 ps, east 375, south 535, GPU 585 per side, AHB 1.25 ns, TAP and scan half period | in the SDCs at the mean clock arrival; sdc check passes | CI early run, 7f0e561 |
 | outline | rectangle 1.4:1, 53% utilization | 263.5 x 187.1 um core, 0.5297 | P5, c7e90b1 |
 | layers | signals M1-M7, power M8-M9 | flow settings and grid; routing not run | P5, c7e90b1 |
 | Vt mix | SLVT at most 25% of cells | 0% (LVT only up to placement) | P5, c7e90b1 |
@@ -66,7 +66,8 @@ is installed (`$FLOW_HOME/platforms/asap7`).
 | `make model` | both Murphi models (outside CI) |
 | `make cases` | the reference model's directed cases in `tests/cases/` |
 
-CI runs `.ci/run`, which calls `make ci`.
+CI runs `.ci/run`, which calls `make ci`; on a clean clone with an empty HOME
+it took 24 minutes on 15 cores (commit 7f0e561).
 
 ## Contents
 
