@@ -18,7 +18,6 @@ proc um {value} {
 }
 
 # SIZE
-# Utilization is (cell area + macro area) / core area, with the synthesized cells.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -30,20 +29,11 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_target [expr {($cell_area + $macro_area) / $::env(PFE_UTILIZATION)}]
 
-# The die is PFE_ASPECT times as wide as it is high, and the core sits inside it by the same
-# margin on every side: (aspect h - 2 margin)(h - 2 margin) = core area, solved for the die
-# height h. The core is then rounded up to whole sites and rows.
-set aspect $::env(PFE_ASPECT)
+# The core is the outline fixed at RTL freeze, which gives 53% with the first full pass's final
+# cell area. The die adds the same margin on every side.
+lassign $::env(PFE_CORE_UM) core_width core_height
 set margin 2.16
-set site_width 0.054
-set row_height 0.27
-set b [expr {-2.0 * $margin * ($aspect + 1.0)}]
-set c [expr {4.0 * $margin * $margin - $core_target}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
-set core_width [expr {ceil(($aspect * $die_height - 2.0 * $margin) / $site_width) * $site_width}]
-set core_height [expr {ceil(($die_height - 2.0 * $margin) / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2.0 * $margin}]
 set die_height [expr {$core_height + 2.0 * $margin}]
 set core_lx $margin
@@ -61,7 +51,7 @@ puts $handle [format "cell_area_um2 %.3f" $cell_area]
 puts $handle [format "macro_area_um2 %.3f" $macro_area]
 puts $handle [format "core_um %.3f %.3f %.3f %.3f" $core_lx $core_ly $core_ux $core_uy]
 puts $handle [format "die_um %.3f %.3f" $die_width $die_height]
-puts $handle [format "utilization %.4f" [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts $handle [format "synthesized_utilization %.4f" [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
 close $handle
 puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, cells %.1f um2, macros %.1f um2" \
   $die_width $die_height $core_width $core_height $cell_area $macro_area]

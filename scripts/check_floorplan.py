@@ -140,6 +140,8 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--utilization", type=float, required=True)
     parser.add_argument("--aspect", type=float, required=True)
+    parser.add_argument("--core", type=float, nargs=2, required=True, metavar=("WIDTH", "HEIGHT"),
+                        help="the core outline fixed at RTL freeze, in um")
     parser.add_argument("--chains", type=int, required=True)
     parser.add_argument("--tag0", required=True)
     parser.add_argument("--tag1", required=True)
@@ -175,13 +177,16 @@ def main():
     unknown = [master for master in synthesized if master not in library]
     report(not unknown, "every synthesized cell has a LEF view" + (": missing %s" % unknown[:5] if unknown else ""))
     synth_area = sum(area(m) * n for m, n in synthesized.items() if m in library and not m.startswith("fakeram"))
-    utilization = (synth_area + macro_area) / core_area
-    report(abs(utilization - args.utilization) <= 0.01,
-           "utilization %.4f from %.1f um2 of synthesized cells and %.1f um2 of macros in %.1f um2 of core, target %.2f"
-           % (utilization, synth_area, macro_area, core_area, args.utilization))
+    width, height = core[2] - core[0], core[3] - core[1]
+    report(abs(width - args.core[0]) < TOLERANCE and abs(height - args.core[1]) < TOLERANCE,
+           "core %.3f x %.3f um, outline at RTL freeze %.3f x %.3f um" % (width, height, *args.core))
+    print("check: info synthesized utilization %.4f from %.1f um2 of cells and %.1f um2 of macros in %.1f um2 of core"
+          % ((synth_area + macro_area) / core_area, synth_area, macro_area, core_area))
     placed_area = sum(area(c[0]) for c in components.values()
                       if c[0] in library and not c[0].startswith("fakeram") and not c[0].startswith(NON_LOGIC))
-    print("check: info placed utilization %.4f with %.1f um2 of placed cells" % ((placed_area + macro_area) / core_area, placed_area))
+    placed = (placed_area + macro_area) / core_area
+    report(placed <= args.utilization + 0.01,
+           "placed utilization %.4f with %.1f um2 of placed cells, target %.2f" % (placed, placed_area, args.utilization))
 
     # MACROS
     boxes = {}
