@@ -1175,7 +1175,8 @@ the core from the synthesized netlist and rounded it up to whole sites
 (0.054 um) and rows (0.27 um). The clock tree, repair and taps add about a
 sixth to the synthesized area, so that sizing leaves the final layout above
 53%. The outline is therefore fixed at RTL freeze from the final cell area of
-the first full pass (section RTL freeze). Macros are found by master and instance
+the first full pass (section RTL freeze), and the floorplan script takes the
+core of 270.216 x 193.050 um from the flow's settings. Macros are found by master and instance
 name and keep a 2 um halo. Pair channels are 10 um, the bank channel 12 um,
 and backs meet backs at 4 um (two halos) under a soft placement blockage.
 
@@ -1201,7 +1202,7 @@ and backs meet backs at 4 um (two halos) under a soft placement blockage.
 
 The floorplan fails if the tag row and the training pair, the dead-block row
 and the training pair, or the tag row and the dead-block row leave less than
-10 um between them. With the last full synthesis the macros stand at:
+10 um between them. In the outline fixed at RTL freeze the macros stand at:
 
 .. list-table::
    :header-rows: 1
@@ -1213,35 +1214,35 @@ and the training pair, or the tag row and the dead-block row leave less than
      - pin edge faces
    * - tag bank 0, macro 0
      - MY
-     - 74.512, 107.136
+     - 78.616, 111.168
      - east, 10 um channel
    * - tag bank 0, macro 1
      - R0
-     - 101.232, 107.136
+     - 105.336, 111.168
      - west, same channel
    * - tag bank 0, macro 2
      - MY
-     - 121.952, 107.136
+     - 126.056, 111.168
      - east, 10 um channel
    * - tag bank 0, macro 3
      - R0
-     - 148.672, 107.136
+     - 152.776, 111.168
      - west, same channel
    * - tag bank 1, macro 0
      - MY
-     - 177.392, 107.136
+     - 181.496, 111.168
      - east, 10 um channel
    * - tag bank 1, macro 1
      - R0
-     - 204.112, 107.136
+     - 208.216, 111.168
      - west, same channel
    * - tag bank 1, macro 2
      - MY
-     - 224.832, 107.136
+     - 228.936, 111.168
      - east, 10 um channel
    * - tag bank 1, macro 3
      - R0
-     - 251.552, 107.136
+     - 255.656, 111.168
      - west, same channel
    * - training table 0
      - R180
@@ -1253,19 +1254,19 @@ and the training pair, or the tag row and the dead-block row leave less than
      - west, same channel
    * - sampler
      - MX
-     - 179.942, 2.184
+     - 184.046, 2.184
      - west, logic
    * - counter table 0
      - R180
-     - 217.192, 2.184
+     - 221.296, 2.184
      - east, 10 um channel
    * - counter table 1
      - MX
-     - 235.552, 2.184
+     - 239.656, 2.184
      - west, same channel
    * - counter table 2
      - R180
-     - 247.912, 2.184
+     - 252.016, 2.184
      - east, 12 um logic strip
 
 Pins on the west and east edges are on M4 and those on the south and north
@@ -1315,17 +1316,23 @@ there to the cell rails and the macros' M4 supply pins:
      - 10 (8 over the tag row)
      - mesh, horizontal
    * - M9
-     - 1.6
+     - 2.0
      - 10
      - mesh, vertical, block pins
 
 VDD and VSS straps of one layer alternate, 5 um apart on M8 and M9 (4 um over
-the tag row). The M8 straps over the tag row are wider and closer because the
+the tag row). The M9 straps are as wide as the layer allows. The M8 straps over the tag row are wider and closer because the
 macros set the highest current density there. Vias between M6 and M7 use a
 cut pitch of 0.078 um and those between M8 and M9 0.114 um, to meet the deck's
-V6 and V8 spacing. Every bump column lies over M9 straps of both nets, so each
-bump's footprint covers straps of its own net, and the analysis feeds each
-bump as that footprint on the M9 straps under its pad, not as a single point.
+V6 and V8 spacing. The analysis feeds each bump as its footprint on the M9
+straps under its pad, not as a single point.
+
+We assume that the bump grid is centred on the die and that every pad lies
+wholly on it, which integration must keep when it places the block. That
+gives 6 x 4 bumps, 12 of each rail. Every bump column then sits 2.5 um from
+one M9 strap of each net and 7.5 um from another, so both rails have two
+straps under every pad. In the first full pass the grid started at the die's
+south-west corner, and each VSS pad covered only one strap.
 
 Macro power is counted once. The kit's Liberty already charges 1.345 pJ on
 each clock edge of every fakeram, which is 2 x 1.345 pJ x 937.5 MHz =
@@ -1562,10 +1569,11 @@ footprint to the rim is::
 where R_s is the mesh's sheet resistance. M8 and M9 are taken at
 0.401 ohm per square, as in the sign-off analysis. Straps of width w at pitch
 p for one rail act, along their direction, as a sheet of 0.401 x p / w. The
-grid has M8 and M9 straps of 1.6 um at a 10 um pitch per rail, 2.5 ohm per
-square. Over the tag row the M8 straps are 2.0 um at an 8 um pitch, 1.6 ohm
-per square. Current spreads in x on M8 and in y on M9, so there the mesh acts
-as a sheet of sqrt(1.6 x 2.5) = 2.0 ohm per square. We assume a bump pad of
+grid has M8 straps of 1.6 um and M9 straps of 2.0 um, both at a 10 um pitch
+per rail, 2.5 and 2.0 ohm per square. Over the tag row the M8 straps are
+2.0 um at an 8 um pitch, 1.6 ohm per square. Current spreads in x on M8 and in
+y on M9, so the mesh acts as a sheet of sqrt(2.5 x 2.0) = 2.24 ohm per square,
+and sqrt(1.6 x 2.0) = 1.79 over the tag row. We assume a bump pad of
 16 um, whose equivalent disk has a radius of 0.59 times its side.
 
 .. list-table::
@@ -1593,22 +1601,23 @@ as a sheet of sqrt(1.6 x 2.5) = 2.0 ohm per square. We assume a bump pad of
      - R_s (ohm per square)
      - single point
      - pad footprint
-   * - 1.6 um straps on M8 and M9
-     - 2.5
-     - 17.4 mV, 2.5%
-     - 4.9 mV, 0.71%
+   * - 1.6 um straps on M8, 2.0 um on M9
+     - 2.24
+     - 15.7 mV, 2.2%
+     - 4.5 mV, 0.64%
    * - over the tag row, wider M8 straps
-     - 2.0
-     - 13.9 mV, 2.0%
-     - 4.0 mV, 0.56%
+     - 1.79
+     - 12.5 mV, 1.8%
+     - 3.6 mV, 0.51%
 
 A single source point per bump would leave almost nothing of the limit for
 the rest of the grid, which is why the analysis models the pad. With the pad,
-the mesh over the tag row takes 4.0 mV, and about 12.8 mV is left for the vias
+the mesh over the tag row takes 3.6 mV, and about 13.2 mV is left for the vias
 and the M7 to M1 grid under the mesh, which the sign-off analysis checks.
 
 The estimate holds for the logic band as long as the logic's density stays
 below that of the tag row, that is while the standard cells draw less than
-1.79 W/mm2 x (50,295 - 16,654) um2 = 60 mW at full load. The workload's power
-at the first full pass shows whether they do. The macro figures rest on the
+1.79 W/mm2 x (52,165 - 16,654) um2 = 64 mW at full load. In the first full
+pass they drew about 24 mW of the workload's 62.5 mW, and the 14 macros the
+rest. The macro figures rest on the
 typical-only SRAM views and are estimates.

@@ -35,7 +35,18 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 
   -number_of_straps [expr {int(($tag_offset - 2.0) / 10.0)}]
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 2.0 -pitch 8.0 -offset [expr {$tag_offset + 1.0}] \
   -number_of_straps [expr {int(($core_height - $tag_offset - 1.0) / 8.0)}]
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
+
+# The bumps stand on a 50 um grid centred on the die, with every pad wholly on it. The M9 straps
+# keep a 10 um pitch, so that each bump has one strap of its own net 2.5 um and one 7.5 um from its
+# centre, for VDD and VSS alike. The offset places the first strap's centre, and that strap is VSS.
+set bump_pitch 50.0
+set bump_pad 16.0
+set die_width [expr {double([[$block getDieArea] dx]) / $dbu}]
+set bump_columns [expr {int(floor(($die_width - $bump_pad) / $bump_pitch)) + 1}]
+set first_bump [expr {$die_width / 2.0 - $bump_pitch * ($bump_columns - 1) / 2.0}]
+set core_lx [expr {double([$core xMin]) / $dbu}]
+set m9_offset [expr {fmod($first_bump - 2.5 - $core_lx + 100.0, 10.0)}]
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 3.0 -pitch 10.0 -offset $m9_offset
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -179,24 +179,26 @@ for net in NETS:
         fail(f"{source}: no {LAYER} strap of {net}")
 
 # BUMPS
-# The bump cells tile the die from its south-west corner, and each bump stands at the centre of
-# its cell. Bump (i, j) is VDD when i + j is even, so the corner bump is VDD. A pad is a regular
-# octagon 16 um across, the small end of pads at a 50 um pitch, so that the drop is not read low.
-# Each strap of the bump's net feeds it at points 2 um apart along its centre line inside the
-# octagon, which puts a point within 1 um of every M8 crossing under the pad.
+# The bumps stand on a grid centred on the die, as many as fit with every pad wholly on it. Bump
+# (i, j) is VDD when i + j is even, so the south-west bump is VDD. A pad is a regular octagon 16 um
+# across, the small end of pads at a 50 um pitch, so that the drop is not read low. Each strap of
+# the bump's net feeds it at points 2 um apart along its centre line inside the octagon, which puts
+# a point within 1 um of every M8 crossing under the pad.
 x0, y0, x1, y1 = (value / units for value in die)
-columns = math.floor((x1 - x0) / args.pitch + 0.5)
-rows = math.floor((y1 - y0) / args.pitch + 0.5)
-if columns == 0 or rows == 0:
-    fail(f"no bump of a {args.pitch:g} um grid falls on a die of {x1 - x0:.3f} x {y1 - y0:.3f} um")
+columns = math.floor((x1 - x0 - args.pad) / args.pitch) + 1
+rows = math.floor((y1 - y0 - args.pad) / args.pitch) + 1
+if columns < 1 or rows < 1:
+    fail(f"no {args.pad:g} um pad of a {args.pitch:g} um grid fits on a die of {x1 - x0:.3f} x {y1 - y0:.3f} um")
+first_x = (x0 + x1) / 2 - args.pitch * (columns - 1) / 2
+first_y = (y0 + y1) / 2 - args.pitch * (rows - 1) / 2
 radius = args.pad / 2.0
 diagonal = radius * math.sqrt(2.0)
 sources = {net: [] for net in NETS}
 bumps = {net: 0 for net in NETS}
 for i in range(columns):
     for j in range(rows):
-        bump_x = x0 + args.pitch * (i + 0.5)
-        bump_y = y0 + args.pitch * (j + 0.5)
+        bump_x = first_x + args.pitch * i
+        bump_y = first_y + args.pitch * j
         net = NETS[(i + j) % 2]
         found = []
         for x, bottom, top in sorted(straps[net]):
