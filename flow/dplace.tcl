@@ -4,6 +4,14 @@ pfe_read_db 3_scan.odb
 pfe_read_sdc $::env(PFE_SDC)
 pfe_set_parasitics
 
+# TIE CELLS
+# After the stitch a tie-high cell still holds the set pins of the TAP and reset synchronizer flops
+# across the die, so every tied pin gets a tie cell of its own beside it.
+foreach {cell port} {TIEHIx1_ASAP7_75t_L H TIELOx1_ASAP7_75t_L L} {
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation 1 $library/$cell/$port
+}
+
 # LEGALIZE
 # A free site on each side of every cell keeps M2 open for pin access. The first detailed route
 # without it left two thirds of its violations on M2.
