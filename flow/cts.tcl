@@ -34,8 +34,8 @@ pfe_read_sdc $::env(PFE_SDC)
 estimate_parasitics -placement
 
 # SRAM CLOCK TREE
-# The macros get two trees of their own, one for the tag row in the north and one for the macros
-# in the south corners. In each, a BUFx12f at the group's centre drives one BUFx4 beside each
+# The macros get three trees of their own: the tag row in the north, the training pair in the
+# south-west corner and the dead-block macros in the south-east corner. In each, a BUFx12f at the group's centre drives one BUFx4 beside each
 # macro's clock pin, so the long wires carry only small buffer inputs and each macro's 25 fF sits
 # at the end of a short wire. Each BUFx12f is fed from the output of the clk root buffer through a
 # chain of BUFx4 sized so that the group's pins are clocked PFE_SRAM_OFFSET_PS ahead of the clk
@@ -63,8 +63,9 @@ if {$trunk eq "NULL"} {
 }
 
 set clock_sinks [pfe_clock_sinks clk]
-set groups [dict create north {} south {}]
+set groups [dict create north {} south_west {} south_east {}]
 set core_middle [[$block getCoreArea] yCenter]
+set core_centre [[$block getCoreArea] xCenter]
 set index 0
 foreach inst $macros {
   set pin [$inst findITerm clk]
@@ -93,7 +94,14 @@ foreach inst $macros {
     puts "check: FAIL no clk flop lies within 40 um of [$inst getName]"
     exit 1
   }
-  dict lappend groups [expr {[$macro_box yMin] > $core_middle ? "north" : "south"}] [list $buffer $pin $nearby]
+  if {[$macro_box yMin] > $core_middle} {
+    set group north
+  } elseif {[$macro_box xMax] < $core_centre} {
+    set group south_west
+  } else {
+    set group south_east
+  }
+  dict lappend groups $group [list $buffer $pin $nearby]
 }
 
 dict for {group members} $groups {
@@ -152,14 +160,14 @@ proc set_stages {group count} {
   [$head findITerm A] connect $input
 }
 
-# A stage is first taken as 10 ps at FF. Then each group's chain moves one stage at a time toward
+# A stage is first taken as 24 ps at FF, as measured on the first full pass. Then each group's chain moves one stage at a time toward
 # the target while that brings it nearer.
 estimate_parasitics -placement
 set counts {}
 set misses {}
 dict for {group members} $groups {
   set start($group) [mean_offset $group]
-  dict set counts $group [expr {max(0, int(round(($start($group) - $offset) / 10.0)))}]
+  dict set counts $group [expr {max(0, int(round(($start($group) - $offset) / 24.0)))}]
   dict set misses $group [expr {abs($start($group) - $offset)}]
   set_stages $group [dict get $counts $group]
 }
@@ -199,6 +207,97 @@ dict for {group count} $counts {
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
+
+# PORT REGISTERS
+# Port budgets count from the mean clk arrival at the port registers, so one clocked far from that
+# mean loses the difference. A port register more than 30 ps from the mean at SS moves to the leaf
+# net within 25 um whose registers are clocked nearest the mean, among the nets behind the same
+# clock gate.
+proc clock_source {net} {
+  set inverted 0
+  while {1} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return [list [$net getName] $inverted]
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match BUF* $master]} {
+      set net [[$driver findITerm A] getNet]
+    } elseif {[string match INV* $master]} {
+      set net [[$driver findITerm A] getNet]
+      set inverted [expr {!$inverted}]
+    } else {
+      return [list [$driver getName] $inverted]
+    }
+  }
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+set clock_sinks [pfe_clock_sinks clk]
+set sink_of [dict create]
+set leaves [dict create]
+foreach iterm $clock_sinks {
+  dict set sink_of [[$iterm getInst] getName] $iterm
+  dict lappend leaves [[$iterm getNet] getName] [pfe_latency $iterm arrival_max_rise 1e9]
+}
+set clk_inputs [get_ports -quiet {fab_* db_* mc_* gpu_*} -filter "direction == input"]
+set clk_outputs [get_ports -quiet {fab_* db_* mc_* gpu_*} -filter "direction == output"]
+set port_registers {}
+foreach cell [concat [get_fanout -from $clk_inputs -endpoints_only -only_cells -flat] [get_fanin -to $clk_outputs -startpoints_only -only_cells -flat]] {
+  set name [[sta::sta_to_db_inst $cell] getName]
+  if {[dict exists $sink_of $name] && $name ni $port_registers} {
+    lappend port_registers $name
+  }
+}
+set arrivals [lmap name $port_registers {pfe_latency [dict get $sink_of $name] arrival_max_rise 1e9}]
+set port_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set moved 0
+foreach name $port_registers arrival $arrivals {
+  if {abs($arrival - $port_mean) <= 30.0} continue
+  set iterm [dict get $sink_of $name]
+  set net [$iterm getNet]
+  set source [clock_source $net]
+  lassign [[$iterm getInst] getLocation] x y
+  set best NULL
+  set best_miss [expr {abs($arrival - $port_mean)}]
+  dict for {leaf values} $leaves {
+    set candidate [$block findNet $leaf]
+    set driver [net_driver $candidate]
+    if {$driver eq "NULL" || $candidate eq $net} continue
+    lassign [$driver getLocation] dx dy
+    if {abs($dx - $x) + abs($dy - $y) > 25 * $dbu} continue
+    set miss [expr {abs([tcl::mathop::+ {*}$values] / [llength $values] - $port_mean)}]
+    if {$miss + 10.0 < $best_miss && [clock_source $candidate] eq $source} {
+      set best $candidate
+      set best_miss $miss
+    }
+  }
+  if {$best ne "NULL"} {
+    $iterm disconnect
+    $iterm connect $best
+    incr moved
+  }
+}
+estimate_parasitics -placement
+set worst 0.0
+foreach name $port_registers {
+  set worst [expr {max($worst, abs([pfe_latency [dict get $sink_of $name] arrival_max_rise 1e9] - $port_mean))}]
+}
+puts [format "port registers: %d, mean %.1f ps at SS, %d moved, worst %.1f ps from the mean" \
+  [llength $port_registers] $port_mean $moved $worst]
 
 # CLOCK REPORT BEFORE REPAIR
 pfe_clock_report cts_clocks
