@@ -48,6 +48,10 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 set_max_delay 1066.667 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
 # tck to clk: asynchronous, no hold relation
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
+# hclk to clk: the AHB request handshake. Its capture flops are scan flops, which take SI while
+# scan_en is high, and the request synchronizer samples asynchronously in every mode. The chain
+# links between the two clocks pass lockup latches and stay timed.
+set_false_path -hold -from [get_clocks hclk] -to [get_pins {u_regs.request_*_reg/D u_regs.u_req_sync.stage1_reg/D}]
 
 # RESETS
 # The tester holds rst_n and hresetn inactive through shift and capture. test_mode passes them
