@@ -62,9 +62,10 @@ pfe_free_cases $::env(PFE_SDC)
 set hold_free [expr {min([worst slow min], [worst fast min])}]
 pfe_read_sdc $::env(PFE_SDC)
 set setup [worst slow max]
-lappend figures eco_hold_free_wns_ps [format %.1f $hold_free]
+set slews [sta::max_slew_violation_count]
+lappend figures eco_hold_free_wns_ps [format %.1f $hold_free] eco_slew_violations_before $slews
 
-if {$setup >= 0 && $hold_free >= 0} {
+if {$setup >= 0 && $hold_free >= 0 && $slews == 0} {
   puts "eco: nothing to repair"
   pfe_write_db 6_final.odb
 } elseif {!$::env(PFE_ECO_REPAIR)} {
@@ -80,6 +81,7 @@ if {$setup >= 0 && $hold_free >= 0} {
   }
   global_route -start_incremental
   set_dont_use $dont_use
+  repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 75
   set_dont_use [concat $dont_use $slvt_cells]
   pfe_free_cases $::env(PFE_SDC)
