@@ -29,11 +29,21 @@ foreach lib [concat $std_libs [list $seq_lib] $macro_libs] {
   read_liberty -lib $lib
 }
 
+# A flop without reset that only ever loads a constant still powers up at random, and the RTL check
+# compares it from any start state. opt_dff and wreduce tie such a flop to its constant unless they
+# run with -keepdc. The rest of opt keeps its don't-care rules, which remove far more logic.
+proc opt_keep {args} {
+  set dff_args [lsearch -all -inline -regexp $args {^-no(dffe|sdff)$}]
+  yosys opt -noff {*}$args
+  yosys opt_dff -keepdc {*}$dff_args
+  yosys opt -noff {*}$args
+}
+
 # READ
 read_slang {*}$::env(PFE_RTL) --top $top --keep-hierarchy
 hierarchy -check -top $top
 yosys proc
-opt -nodffe -nosdff
+opt_keep -nodffe -nosdff
 
 # NON-SCAN FLOPS
 # The TAP (with the synchronizers inside it), the reset synchronizers and the first stage of every
@@ -63,12 +73,35 @@ techmap -map $::env(PFE_FLOW)/noscan_cells.v @noscan
 setattr -set keep 1 {sram_*/t:$dff}
 
 # GENERIC
+# The steps of synth -noabc -nofsm, with opt_keep in place of opt, so that every flop keeps the
+# name, width and encoding of its RTL register for the RTL check. Arrays are mapped one word per
+# index before the memory passes can merge the two skid words or copy address flops into read
+# ports, and no FSM pass recodes c5_outcome, which has no reset, to one-hot.
 # No adder map and no ABC pass before the Liberty one: the kit's full-adder cells are slower here
 # than what ABC builds from gates.
 flatten
-synth -top $top -noabc -run coarse:check
+memory_collect
+memory_map
+check
+opt_expr
+opt_clean
+opt_keep -nodffe -nosdff
+opt_keep
+wreduce -keepdc
+peepopt
+opt_clean
+alumacc
+share
+opt_keep
+opt_clean
+opt_keep -fast -full
+opt_keep -full
+techmap
+opt_keep -fast
+hierarchy -check
+check
 yosys rename -wire -suffix _reg t:\$_*DFF*
-opt -purge
+opt_keep -purge
 
 # SCAN FLOPS
 # Every flop left must be a rising-edge one, with or without an asynchronous reset, or this stops.
