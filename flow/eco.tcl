@@ -103,15 +103,45 @@ if {$setup >= 0 && $hold_free >= 0 && $slews == 0} {
     $inst setPlacementStatus PLACED
   }
 
-  # Nets on a new, resized or moved cell lose their wires and are routed again.
-  set touched {}
+  # Nets on a new, resized or moved cell lose their wires and are routed again, and so do those of
+  # the cells within 1 um of it in its row. A new neighbour can take a pin's only access point, and
+  # the router then stops on a net that kept its wires (DRT-1231, seen on the F2 ECO).
+  set dbu [$block getDbUnitsPerMicron]
+  set bin [expr {5 * $dbu}]
+  set reach [expr {$dbu}]
+  set rows [dict create]
+  set changed {}
   foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+      dict lappend rows [$box yMin],$x $inst
+    }
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-        dict set touched [$net getName] $net
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      lappend changed $inst
+    }
+  }
+  set touched {}
+  foreach inst $changed {
+    set box [$inst getBBox]
+    set low [expr {[$box xMin] - $reach}]
+    set high [expr {[$box xMax] + $reach}]
+    set cells [list $inst]
+    for {set x [expr {$low / $bin}]} {$x <= $high / $bin} {incr x} {
+      if {![dict exists $rows [$box yMin],$x]} continue
+      foreach other [dict get $rows [$box yMin],$x] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] >= $low && [$other_box xMin] <= $high} {
+          lappend cells $other
+        }
+      }
+    }
+    foreach cell $cells {
+      foreach iterm [$cell getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+          dict set touched [$net getName] $net
+        }
       }
     }
   }
@@ -121,6 +151,7 @@ if {$setup >= 0 && $hold_free >= 0 && $slews == 0} {
       odb::dbWire_destroy $wire
     }
   }
+  lappend figures eco_changed_cells [llength $changed]
   lappend figures eco_rerouted_nets [dict size $touched]
   if {[catch {global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt} message]} {
     puts "check: FAIL global route after the ECO left overflow: $message"
