@@ -8,7 +8,7 @@ ideal and wires are estimated from placement; after routing the figures come
 from extracted parasitics. Area is standard-cell area without macros, taps or
 fill. Runs P1 to P5 stopped at detailed placement, so they have no hold,
 overflow or DRC figure of their own. The F1 rows are the stages of one run,
-the first full pass.
+the first full pass, and the F2 rows those of the second.
 
 .. list-table::
    :header-rows: 1
@@ -156,3 +156,47 @@ the first full pass.
      - 75,272
      - 10,768.9
      - `first pass <2026-12-20-first-pass.rst>`_
+   * - F2 placed
+     - 6e4f25c, flow bb048c6
+     - detailed placement
+     - +101.9
+     - 0
+     -
+     -
+     -
+     -
+     -
+     - `second pass <2026-12-20-second-pass.rst>`_
+   * - F2 clock tree
+     - as F2
+     - clock tree and repair
+     - +11.1
+     - 0
+     - +9.2 (SS), +6.2 (FF)
+     -
+     -
+     - 72,045
+     - 10,474.8
+     - `second pass <2026-12-20-second-pass.rst>`_
+   * - F2 global route
+     - as F2
+     - global route and repair
+     - +28.3
+     - 0
+     - -7.2 (SS), -21.9 (FF)
+     - 0
+     -
+     -
+     -
+     - `second pass <2026-12-20-second-pass.rst>`_
+   * - F2 routed
+     - as F2
+     - detailed route to the end; ECO repair stopped (DRT-1231); GDS; whole sign-off
+     - +47.6 (flow's extraction)
+     - 0
+     - -9.4 (SS), -15.4 (FF)
+     - 0
+     - 0 router violations
+     - 73,445
+     - 10,578.1
+     - `second pass <2026-12-20-second-pass.rst>`_

@@ -9,54 +9,56 @@ block, level `pfe` with top module `pfe_top`, in ASAP7 at 937.5 MHz, with 14
 SRAM macros, full scan, memory BIST over an IEEE 1149.1 TAP and a 288-bit GPU
 feedthrough.
 
-![Routed layout, run F1](runs/final.png)
+![Routed layout, run F2](runs/final.png)
 
-The block is **not signed off**. Run F1, the first full pass, took the RTL of
-commit 0a5eb11 through clock tree, routing, fill and GDS to a whole sign-off
-run in all four modes at SS, TT and FF (figures in `runs/signoff.csv`). Its
-verdict is SIGNOFF FAIL: thirteen checks passed every item but still had a
-pending row from before the pass, and ten stay open (rtl, routing, power, ir,
-drc, lvs, parasitics, slack, clocks, electrical). Power and ir first stopped
-on an instance name that reads back from a SPEF as a bus bit. After a rename
-they ran again, and power passes while VSS misses its drop limit. Its detailed route was
-capped at two iterations and left 3,296 router violations (2,678 markers in
-sign-off's routing check), so the routing, DRC and LVS results describe an
-unfinished route. The RTL is frozen at commit 6e4f25c, which adds the one
-change that F1 called for (the MBIST enable staged in each SRAM wrapper). The
-outline for the next pass is derived in `doc/spec.rst` (section RTL freeze).
-Every open item is listed in `signoff/pending`, and the record of the pass is
-`runs/2026-12-20-first-pass.rst`.
+The block is **not signed off**. Run F2, the second full pass, took the
+frozen RTL (commit 6e4f25c) with the scripts of commit bb048c6 on the outline
+fixed at RTL freeze through clock tree, a detailed route run to the end,
+fill and GDS, to a whole sign-off run in all four modes at SS, TT and FF
+(figures in `runs/signoff.csv`). Its verdict is SIGNOFF FAIL with four
+checks open: rtl, slack (hold only), clocks (port skew) and electrical
+(slew). Routing, DRC, LVS, parasitics and the drop on both rails pass on this
+layout, and those checks failed only on the pending rows left from run F1,
+which are now removed. The ECO repair was switched off for the sign-off run
+after its router stopped on a pin without an access point (DRT-1231), so no
+hold or slew repair followed the route. The rtl check fails on a synthesis
+fault that commit 30680dc fixes after F2 (the check passes on that commit's
+synthesized netlist). Every open item is listed in `signoff/pending`, and the
+record of the pass is `runs/2026-12-20-second-pass.rst`.
 
 ## Targets
 
 Figures name the run and the commit of the RTL and scripts they come from.
 Runs are recorded in `runs/runs.rst`. Timing is sign-off's, with its own
-extraction, on the F1 layout.
+extraction, on the F2 layout.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| main clock | 937.5 MHz (1.0667 ns) | func setup WNS -31.6 ps at SS, 1 of 26,109 endpoints | F1, 0a5eb11 and ed9f15c |
-| setup at SS, 0.63 V, 100 C, 5% OCV, 32 ps | no negative slack | func -31.6 ps; capture -118.6 ps (146 macro inputs from the MBIST enable, changed in 6e4f25c); shift and FF pass | F1 |
-| hold at SS and FF, 8 ps | no negative slack | func -45.3 ps SS, -26.3 ps FF (scan_in into the first flop of a chain); shift -240.0 ps SS (AHB handshake flops under one tester clock) | F1 |
-| modes | func, shift, capture, bist | whole sign-off run in all four, SS, TT and FF | F1 |
-| port budgets | west 480 ps, east 375, south 535, GPU 585 per side, AHB 1.25 ns, TAP and scan half period | in the SDCs at the mean clock arrival, sdc check passes; 2 of 1,064 port registers 84.9 ps from the mean clk arrival (limit 53.3 ps) | F1 |
-| outline | rectangle 1.4:1, 53% utilization | F1: core 264.33 x 187.65 um, 55.7% of the final layout; derived at freeze: core 270.216 x 193.050 um | F1 |
-| layers | signals M1-M7, power M8-M9 | routed on M2-M7, grid on M1, M2, M5-M9; grid check passes | F1 |
-| Vt mix | SLVT at most 25% of cells | 40 of 75,272 cells (0.05%) | F1 |
-| hold buffers | under 10% of cell area | 9,214 buffers, 6.24% | F1 |
-| scan chains | 16, lengths within 2% of the mean | 16 chains of 755 or 756 flops (0.11%), 4 lockup latches | F1 |
-| static IR drop | at most 3% per rail at 1.25 x full load (2.4% at full load) | VDD 1.79%, VSS 2.94% at 62.5 mW (power and ir rerun on F1) | F1 |
+| main clock | 937.5 MHz (1.0667 ns) | func setup WNS +47.6 ps at SS | F2, 6e4f25c and bb048c6 |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 32 ps | no negative slack | met in all four modes: +47.6 ps in func, capture and bist, +812.6 ps in shift | F2 |
+| hold at SS and FF, 8 ps | no negative slack | -9.4 ps at SS (19 endpoints, SRAM read data into C3), -15.4 ps at FF (151 endpoints, scan links and C3), the same in every mode; no ECO repair after the route | F2 |
+| modes | func, shift, capture, bist | whole sign-off run in all four, SS, TT and FF | F2 |
+| port budgets | west 480 ps, east 375, south 535, GPU 585 per side, AHB 1.25 ns, TAP and scan half period | in the SDCs at the mean clock arrival, sdc check passes; 2 of 1,070 port registers over the port skew limit, the worst 67.4 ps from the mean clk arrival at SS (limit 53.3 ps) | F2 |
+| outline | rectangle 1.4:1, 53% utilization | core 270.216 x 193.050 um in a die of 274.536 x 197.370 um; 52.6% of the core as the plan defines it (cells and taps without fill, with the macros) | F2 |
+| layers | signals M1-M7, power M8-M9 | routed on M2-M7, grid on M1, M2, M5-M9; routing and grid checks pass | F2 |
+| routing, DRC, LVS | no violation; no class of error beyond a stock block's | router 0 violations; sign-off's routing, drc (112 windows drawn) and lvs pass | F2 |
+| Vt mix | SLVT at most 25% of cells | 26 of 73,445 cells (0.04%) | F2 |
+| hold buffers | under 10% of cell area | 7,669 buffers, 5.29% of the cell area | F2 |
+| scan chains | 16, lengths within 2% of the mean | 16 chains of 756 or 757 flops (0.09%), 2 lockup latches; shift simulation passes | F2 |
+| static IR drop | at most 3% per rail at 1.25 x full load (2.4% at full load) | VDD 2.26%, VSS 2.30% at 62.8 mW, 12 bumps a rail | F2 |
 | fabric throughput | 1 request per cycle | `accept_per_kcycle` 1000 | bench, 6e4f25c |
 | memory issue | one fill per 8 cycles | `fill_per_kcycle` 125 | bench, 6e4f25c |
 | lookup latency | at most 6 cycles | `lookup_cycles` 6 | bench, 6e4f25c |
-| size | about 49,000 instances (ceiling 98,000) | 65,131 cells synthesized, 75,272 in the final layout | F1 |
-| bench coverage | 90% of lines and branches | 98.4% of lines, 97.2% of branches | coverage run, 4e8e57e |
-| mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 17 of 20 | mutants run, 4e8e57e |
+| size | about 49,000 instances (ceiling 98,000) | 64,653 cells synthesized, 73,445 in the final layout | F2 |
+| bench coverage | 90% of lines and branches | 98.4% of lines, 97.2% of branches | F2 |
+| mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 17 of 20 | F2 |
 
 The bench figures come from `signoff run signoff/pfe.toml --only lock,design,bench`,
 which passes all 12 runs in about 6 s of simulation. Coverage and mutants come
-from sign-off's own checks on the same bench. Every timing figure rests on the
-kit's typical-only SRAM views and is an estimate where a path touches a macro.
+from sign-off's own checks on the same bench. Every timing and power figure
+rests on the kit's typical-only SRAM views and is an estimate where it
+touches a macro. The drop assumes a bump grid centred on the die, which
+integration must keep (see `doc/spec.rst`, section Power grid).
 
 ## Building
 
@@ -78,8 +80,8 @@ is installed (`$FLOW_HOME/platforms/asap7`).
 | `make cases` | the reference model's directed cases in `tests/cases/` |
 
 CI runs `.ci/run`, which calls `make ci`; on a clean clone with an empty HOME
-it took 29 minutes on 15 cores while a sign-off run shared the machine
-(commit 6e4f25c).
+it took 38 minutes at 4 threads while the detailed router shared the machine
+(commit 30680dc).
 
 ## Contents
 
