@@ -142,6 +142,20 @@ The GPU buses keep the neighbors' order, bit 0 of each furthest west, and
 pass the slice as straight north-south wires. Each bit passes one flop on
 ``clk``, with no reset, so the bus keeps running while the slice is reset.
 
+Supply
+------
+
+The block has one supply pair, ``VDD`` and ``VSS``, whose pins are its M9
+straps: 2.0 um wide, vertical, 10 um apart per rail, VSS then VDD 5 um to the
+east. The drop was analysed with the SoC's 50 um bump grid centred on the
+block's die, with VDD and VSS in a checkerboard and VDD at the south-west
+bump, 6 x 4 bumps of 16 um pads in all. Each bump column then sits 2.5 um from
+one M9 strap of each rail. The block must be placed so that the grid keeps
+that phase, or its drop must be analysed again. At the workload's full load
+(62.8 mW) the block's own drop is 2.26% on VDD and 2.30% on VSS (run F2),
+against 2.4%. The block is fed straight from the bumps, so it holds the whole
+of the specification's 3% at 1.25 times full load.
+
 Test and BIST
 -------------
 
