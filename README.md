@@ -58,7 +58,7 @@ which passes all 12 runs in about 6 s of simulation. Coverage and mutants come
 from sign-off's own checks on the same bench. Every timing and power figure
 rests on the kit's typical-only SRAM views and is an estimate where it
 touches a macro. The drop assumes a bump grid centred on the die, which
-integration must keep (see `doc/spec.rst`, section Power grid).
+integration must keep (specification, section Power grid, and integration notes, section Supply).
 
 ## Building
 
