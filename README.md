@@ -80,8 +80,7 @@ is installed (`$FLOW_HOME/platforms/asap7`).
 | `make cases` | the reference model's directed cases in `tests/cases/` |
 
 CI runs `.ci/run`, which calls `make ci`; on a clean clone with an empty HOME
-it took 38 minutes at 4 threads while the detailed router shared the machine
-(commit 30680dc).
+it took 22 minutes on 15 cores (commit 452d850).
 
 ## Contents
 
