@@ -48,6 +48,28 @@ estimate_parasitics -global_routing
 set figures [concat $figures [pfe_slack_figures grt]]
 set step [pfe_lap grt_repair $step]
 
+# SECOND HOLD ROUND
+# Inside the incremental route the hold repair reported every endpoint met, yet the estimates from
+# the finished route left -21.9 ps at FF in run F2, behind the gated clocks of tag pipeline 0. A
+# second round repairs against those estimates, and the design is routed globally again. On the F2
+# tree it took 11 minutes and 517 buffers, and left -4.0 / -14.4 ps at SS / FF (TNS -208 ps at FF).
+set_dont_use [concat $dont_use $slvt_cells]
+pfe_free_cases $::env(PFE_SDC)
+repair_timing -hold -hold_margin 8 -max_utilization 70
+pfe_read_sdc $::env(PFE_SDC)
+detailed_placement
+if {[catch {check_placement -verbose} message]} {
+  puts "check: FAIL placement is not legal after the second hold round: $message"
+  exit 1
+}
+if {[catch {global_route -congestion_iterations 50 -congestion_report_file $reports/5_congestion_hold.rpt} message]} {
+  puts "check: FAIL global route after the second hold round left overflow: $message"
+  exit 1
+}
+estimate_parasitics -global_routing
+set figures [concat $figures [pfe_slack_figures grt_hold]]
+set step [pfe_lap grt_hold $step]
+
 # ANTENNAS
 # The kit's technology LEF states no antenna rules and the library has no diode, so this reports
 # and repairs nothing. It stays, so that a kit with rules is caught.
