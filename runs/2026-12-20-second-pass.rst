@@ -270,3 +270,8 @@ Not run or not measured
   40 ps ahead.
 - The port-register step after the tree moved nothing, since the outliers
   appear only after routing.
+- After F2, ``grt.tcl`` was run again on F2's clock tree database in a build
+  folder of its own, with a second hold round on the finished global route's
+  estimates and a new global route. It added 517 buffers and left -4.0 /
+  -14.4 ps of hold at SS / FF (TNS -208 ps at FF, against -1,271 ps), with
+  setup at +5.8 ps. The stage has not run inside a whole pass yet.
