@@ -47,17 +47,28 @@ $(PFE_BUILD)/5_route.odb: $(PFE_BUILD)/stamps/route
 	@cat $(PFE_BUILD)/reports/route_figures.txt
 
 # TIMING ECO
-# The routed database is extracted in one session and repaired in the next, which reroutes only
-# what the repair touched. With nothing to repair, the routed database is the final one.
+# Each round extracts its routed database in one session and repairs it in the next, which reroutes
+# only what the repair touched. The second round repairs what the first one's estimates missed. A
+# round with nothing to repair passes its database on as it is.
 $(PFE_BUILD)/stamps/eco: $(PFE_BUILD)/5_route.odb pfe-force
 	$(call pfe_stamp,$(filter-out pfe-force,$^) $(PFE_FLOW)/settings.tcl $(PFE_FLOW)/corners.tcl $(PFE_FLOW)/eco.tcl $(PFE_SDC),PFE_ROUTE_THREADS PFE_ECO_REPAIR)
 
-$(PFE_BUILD)/6_final.odb: $(PFE_BUILD)/stamps/eco
-	PFE_ECO_STEP=extract $(OPENROAD) -log $(PFE_LOGS)/6_extract.log $(PFE_FLOW)/eco.tcl > /dev/null \
-	  || { tail -40 $(PFE_LOGS)/6_extract.log; exit 1; }
-	PFE_ECO_STEP=repair PFE_BACKEND_THREADS=$(PFE_ROUTE_THREADS) $(OPENROAD) -log $(PFE_LOGS)/6_eco.log $(PFE_FLOW)/eco.tcl > /dev/null \
-	  || { tail -40 $(PFE_LOGS)/6_eco.log; exit 1; }
-	@cat $(PFE_BUILD)/reports/eco_figures.txt
+$(PFE_BUILD)/stamps/eco2: $(PFE_BUILD)/6_eco.odb pfe-force
+	$(call pfe_stamp,$(filter-out pfe-force,$^) $(PFE_FLOW)/settings.tcl $(PFE_FLOW)/corners.tcl $(PFE_FLOW)/eco.tcl $(PFE_SDC),PFE_ROUTE_THREADS PFE_ECO_REPAIR)
+
+define pfe_eco_round
+	PFE_ECO_ROUND=$(1) PFE_ECO_STEP=extract $(OPENROAD) -log $(PFE_LOGS)/6_extract$(2).log $(PFE_FLOW)/eco.tcl > /dev/null \
+	  || { tail -40 $(PFE_LOGS)/6_extract$(2).log; exit 1; }
+	PFE_ECO_ROUND=$(1) PFE_ECO_STEP=repair PFE_BACKEND_THREADS=$(PFE_ROUTE_THREADS) $(OPENROAD) -log $(PFE_LOGS)/6_eco$(2).log \
+	  $(PFE_FLOW)/eco.tcl > /dev/null || { tail -40 $(PFE_LOGS)/6_eco$(2).log; exit 1; }
+	@cat $(PFE_BUILD)/reports/eco$(2)_figures.txt
+endef
+
+$(PFE_BUILD)/6_eco.odb: $(PFE_BUILD)/stamps/eco
+	$(call pfe_eco_round,1,)
+
+$(PFE_BUILD)/6_final.odb: $(PFE_BUILD)/stamps/eco2
+	$(call pfe_eco_round,2,2)
 
 # GDS AND HAND-OFF VIEWS
 $(PFE_BUILD)/6_final.gds: $(PFE_BUILD)/6_final.odb $(PFE_FLOW)/finish.tcl

@@ -124,10 +124,16 @@ proc pfe_clock_sinks {port} {
   return $sinks
 }
 
-# Latency is taken modulo half the period, so that falling-edge registers count from their edge.
+# A register behind an odd number of inverters is clocked by the falling edge, so half the period
+# comes off its arrival, and the latency counts from its own edge. Run F3 took every arrival modulo
+# half the period instead, which folded SS latencies over 533 ps and misreported SS skew.
 proc pfe_latency {iterm property half} {
   set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-  return [expr {fmod([get_property $pin $property], $half)}]
+  set arrival [get_property $pin $property]
+  if {$half < 1e8 && [lindex [pfe_clock_source [$iterm getNet]] 1]} {
+    set arrival [expr {$arrival - $half}]
+  }
+  return $arrival
 }
 
 proc pfe_clock_report {name} {

@@ -199,6 +199,71 @@ set_placement_padding -global -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
 
+# SINKS ON TRUNK NETS
+# The tree builder hangs a few registers on a net that also drives clock buffers: in run F3, four
+# such nets, one of them a trunk net of the c4 gate of tag pipeline 0 spanning 37 um, whose
+# register read 66.6 ps of clock slew at sign-off (limit 60 ps at TT). Each such register moves to
+# the leaf net of the same gate whose driver is nearest to it, if that is within 15 um, which also
+# clocks it at the depth of its siblings. Leaf nets here drive registers alone: no buffer, clock gate or macro. The test
+# clock is left alone: its limit is far away.
+proc clock_buffer {inst} {
+  expr {[string match BUF* [[$inst getMaster] getName]] || [string match INV* [[$inst getMaster] getName]]}
+}
+set leaves [dict create]
+set trunk_sinks {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [pfe_net_driver $net]
+  if {$driver eq "NULL" || ![clock_buffer $driver]} continue
+  set others 0
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [clock_buffer [$iterm getInst]] || [string match ICG* [$master getName]]} {
+      incr others
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  set source [pfe_clock_source $net]
+  if {[string match *tck* [lindex $source 0]] || ![llength $sinks]} continue
+  if {$others == 0} {
+    dict lappend leaves $source $net
+  } else {
+    lappend trunk_sinks {*}$sinks
+  }
+}
+set trunk_moved 0
+foreach iterm $trunk_sinks {
+  set source [pfe_clock_source [$iterm getNet]]
+  if {![dict exists $leaves $source]} {
+    puts "clock: [[$iterm getInst] getName] stays on a trunk net, no leaf of the same source"
+    continue
+  }
+  lassign [[$iterm getInst] getLocation] x y
+  set best NULL
+  foreach leaf [dict get $leaves $source] {
+    lassign [[pfe_net_driver $leaf] getLocation] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best_distance > 15 * $dbu} {
+    puts [format "clock: %s stays on trunk net %s, the nearest leaf driver is %.1f um away" \
+      [[$iterm getInst] getName] [[$iterm getNet] getName] [expr {double($best_distance) / $dbu}]]
+    continue
+  }
+  puts [format "clock: %s moves from trunk net %s to leaf net %s, driver %.1f um away" \
+    [[$iterm getInst] getName] [[$iterm getNet] getName] [$best getName] [expr {double($best_distance) / $dbu}]]
+  $iterm disconnect
+  $iterm connect $best
+  incr trunk_moved
+}
+estimate_parasitics -placement
+
 # PORT REGISTERS
 set moved [expr {[llength [pfe_port_registers 30.0]] / 2}]
 estimate_parasitics -placement
@@ -234,5 +299,6 @@ pfe_clock_report cts_clocks_repaired
 report_checks -path_delay min -group_path_count 20 -format end > $reports/cts_hold.txt
 report_checks -path_delay max -group_path_count 20 -format end > $reports/cts_setup.txt
 report_checks -path_delay min -fields {slew cap} -digits 1 >> $reports/cts_hold.txt
-pfe_figures cts [concat [pfe_slack_figures cts] [pfe_cell_figures] [list cts_seconds [expr {[clock seconds] - $stage_start}]]]
+pfe_figures cts [concat [pfe_slack_figures cts] [pfe_cell_figures] \
+  [list cts_trunk_sinks_moved $trunk_moved cts_seconds [expr {[clock seconds] - $stage_start}]]]
 pfe_write_db 4_cts.odb

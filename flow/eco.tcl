@@ -1,6 +1,19 @@
 source $::env(PFE_FLOW)/corners.tcl
 
-pfe_read_db_corners 5_route.odb
+# ROUNDS
+# The first round repairs the routed database; the second extracts that result again and repairs
+# what the first left. Nets that the first round makes or reroutes keep the resizer's estimates
+# until they are routed, so its result is judged again on an extraction of its own route. In run
+# F3, one round judged every endpoint and pin met, and sign-off found one hold endpoint at -2.6 ps
+# and six scan-enable pins over the slew limit at SS. The second round asks for more margin, since
+# it touches few cells.
+set round $::env(PFE_ECO_ROUND)
+dict set rounds 1 {input 5_route.odb output 6_eco.odb name eco log 6_eco.log hold_margin 4 slew_margin 10 hold_trigger 0.0}
+dict set rounds 2 {input 6_eco.odb output 6_final.odb name eco2 log 6_eco2.log hold_margin 6 slew_margin 20 hold_trigger 2.0}
+dict with rounds $round {}
+set spef $build/[file rootname $input].spef
+
+pfe_read_db_corners $input
 set ::clock_tree_built 1
 pfe_read_sdc $::env(PFE_SDC)
 pfe_set_parasitics
@@ -20,7 +33,7 @@ foreach net [$block getNets] {
     incr renamed
   }
 }
-lappend figures eco_renamed_nets $renamed
+lappend figures ${name}_renamed_nets $renamed
 set renamed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -29,7 +42,7 @@ foreach inst [$block getInsts] {
     incr renamed
   }
 }
-lappend figures eco_renamed_instances $renamed
+lappend figures ${name}_renamed_instances $renamed
 
 # EXTRACTION
 # The kit has one set of extraction rules, which serves both corners, as in sign-off. Extraction
@@ -38,19 +51,19 @@ lappend figures eco_renamed_instances $renamed
 if {$::env(PFE_ECO_STEP) eq "extract"} {
   define_process_corner -ext_model_index 0 $platform/rcx_patterns.rules
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build/5_route.spef
+  write_spef $spef
   exit 0
 }
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/5_route.spef
+  read_spef -corner $corner $spef
 }
 
 # The port budgets count from the mean clock arrival, which the constraints compute as they are
 # read, so they are read again once the parasitics are in.
 pfe_read_sdc $::env(PFE_SDC)
-set figures [concat $figures [pfe_slack_figures eco_before]]
-report_checks -path_delay max -group_path_count 20 -format end > $reports/eco_setup_before.txt
-report_checks -path_delay min -group_path_count 20 -format end > $reports/eco_hold_before.txt
+set figures [concat $figures [pfe_slack_figures ${name}_before]]
+report_checks -path_delay max -group_path_count 20 -format end > $reports/${name}_setup_before.txt
+report_checks -path_delay min -group_path_count 20 -format end > $reports/${name}_hold_before.txt
 
 proc worst {corner min_max} {
   sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $min_max]
@@ -63,19 +76,20 @@ set hold_free [expr {min([worst slow min], [worst fast min])}]
 pfe_read_sdc $::env(PFE_SDC)
 set setup [worst slow max]
 set slews [sta::max_slew_violation_count]
-lappend figures eco_hold_free_wns_ps [format %.1f $hold_free] eco_slew_violations_before $slews
+lappend figures ${name}_hold_free_wns_ps [format %.1f $hold_free] ${name}_slew_violations_before $slews
 lassign [pfe_port_skew] count port_mean port_worst
-lappend figures eco_port_skew_before_ps [format %.1f $port_worst]
+lappend figures ${name}_port_skew_before_ps [format %.1f $port_worst]
 
 # Sign-off holds every port register within 53.3 ps of the mean; the ECO moves those beyond 40 ps
 # once the worst is over 45 ps. Setup is repaired up to +20 ps at SS, the least that hold repair
-# may leave.
-if {$setup >= 20.0 && $hold_free >= 0 && $slews == 0 && $port_worst <= 45.0} {
-  puts "eco: nothing to repair"
-  pfe_write_db 6_final.odb
+# may leave. The second round repairs hold below +2 ps, for the difference between this extraction
+# and sign-off's.
+if {$setup >= 20.0 && $hold_free >= $hold_trigger && $slews == 0 && $port_worst <= 45.0} {
+  puts "eco: round $round, nothing to repair"
+  pfe_write_db $output
 } elseif {!$::env(PFE_ECO_REPAIR)} {
   puts "eco: repair switched off, the routed database is taken as it is"
-  pfe_write_db 6_final.odb
+  pfe_write_db $output
 } else {
   # REPAIR
   # Only new and resized cells may move: every placed cell is locked around the legalization.
@@ -87,12 +101,12 @@ if {$setup >= 20.0 && $hold_free >= 0 && $slews == 0 && $port_worst <= 45.0} {
   global_route -start_incremental
   set_dont_use $dont_use
   pfe_free_cases $::env(PFE_SDC)
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin $slew_margin -cap_margin 10
   pfe_hold_cases $::env(PFE_SDC)
   repair_timing -setup -setup_margin 20 -repair_tns 100 -max_utilization 75
   set_dont_use [concat $dont_use $slvt_cells]
   pfe_free_cases $::env(PFE_SDC)
-  repair_timing -hold -hold_margin 4 -setup_margin 20 -max_utilization 75
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 20 -max_utilization 75
   pfe_read_sdc $::env(PFE_SDC)
 
   # The port registers move after the last repair: the resizer stops on connections changed
@@ -101,7 +115,7 @@ if {$setup >= 20.0 && $hold_free >= 0 && $slews == 0 && $port_worst <= 45.0} {
   if {$port_worst > 45.0} {
     set port_nets [pfe_port_registers 40.0]
   }
-  lappend figures eco_port_registers_moved [expr {[llength $port_nets] / 2}]
+  lappend figures ${name}_port_registers_moved [expr {[llength $port_nets] / 2}]
 
   # A leaf net that lost its last register to a move would have a driver and no guide to a load
   # (DRT-0222, seen at global route of run F3), so its buffer goes.
@@ -118,7 +132,7 @@ if {$setup >= 20.0 && $hold_free >= 0 && $slews == 0 && $port_worst <= 45.0} {
     odb::dbInst_destroy $driver
     odb::dbNet_destroy $net
   }
-  lappend figures eco_clock_buffers_removed [llength $emptied]
+  lappend figures ${name}_clock_buffers_removed [llength $emptied]
 
   set locked {}
   foreach inst [$block getInsts] {
@@ -200,9 +214,9 @@ if {$setup >= 20.0 && $hold_free >= 0 && $slews == 0 && $port_worst <= 45.0} {
       incr rerouted
     }
   }
-  lappend figures eco_changed_cells [llength $changed]
-  lappend figures eco_rerouted_nets $rerouted
-  if {[catch {global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt} message]} {
+  lappend figures ${name}_changed_cells [llength $changed]
+  lappend figures ${name}_rerouted_nets $rerouted
+  if {[catch {global_route -end_incremental -congestion_report_file $reports/${name}_congestion.rpt} message]} {
     puts "check: FAIL global route after the ECO left overflow: $message"
     exit 1
   }
@@ -214,10 +228,10 @@ if {$setup >= 20.0 && $hold_free >= 0 && $slews == 0 && $port_worst <= 45.0} {
   # as it was before the route, so the nets of that cell and of its row neighbours within 2 um lose
   # their wires too and the route runs again, twice at most. Should the log name no pin, the reach
   # around every changed cell grows to 3 um instead.
-  set log [file join $build logs 6_eco.log]
+  set log [file join $build logs $log]
   set seen [expr {[file exists $log] ? [file size $log] : 0}]
   set retries 0
-  while {[catch {detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1} message]} {
+  while {[catch {detailed_route -output_drc $reports/${name}_route_drc.rpt -verbose 1} message]} {
     set handle [open $log r]
     seek $handle $seen
     set text [read $handle]
@@ -249,19 +263,19 @@ if {$setup >= 20.0 && $hold_free >= 0 && $slews == 0 && $port_worst <= 45.0} {
     set count [unroute_around $stuck [expr {$reach * $dbu}]]
     puts "eco: detailed route stopped on [llength $stuck] pins without access, $count nets around them unrouted, attempt [expr {$retries + 1}]"
   }
-  lappend figures eco_route_retries $retries
-  lappend figures eco_router_violations [pfe_router_violations $reports/eco_route_drc.rpt]
-  pfe_write_db 6_final.odb
+  lappend figures ${name}_route_retries $retries
+  lappend figures ${name}_router_violations [pfe_router_violations $reports/${name}_route_drc.rpt]
+  pfe_write_db $output
 }
 
 # TIMING AFTER THE ECO
 # Nets that the ECO made or rerouted keep the resizer's estimates, so these figures are close to
 # sign-off's, not equal to them.
-set figures [concat $figures [pfe_slack_figures eco_after]]
-report_checks -path_delay max -group_path_count 20 -format end > $reports/eco_setup.txt
-report_checks -path_delay min -group_path_count 20 -format end > $reports/eco_hold.txt
+set figures [concat $figures [pfe_slack_figures ${name}_after]]
+report_checks -path_delay max -group_path_count 20 -format end > $reports/${name}_setup.txt
+report_checks -path_delay min -group_path_count 20 -format end > $reports/${name}_hold.txt
 lassign [pfe_port_skew] count port_mean port_worst
-lappend figures eco_port_skew_ps [format %.1f $port_worst]
+lappend figures ${name}_port_skew_ps [format %.1f $port_worst]
 set figures [concat $figures [pfe_cell_figures]]
-lappend figures eco_seconds [expr {[clock seconds] - $stage_start}]
-pfe_figures eco $figures
+lappend figures ${name}_seconds [expr {[clock seconds] - $stage_start}]
+pfe_figures $name $figures

@@ -11,7 +11,10 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # The tag row is the densest load, so the M8 straps above it are wider and closer. Its lower edge
-# is found from the macros themselves.
+# is found from the macros themselves. The upper straps count down from the core's top edge, so that
+# the last pair ends 0.5 um below it: in run F3 they counted up from the tag row and left the top
+# 10 um without M8, and the worst drop of both nets lay in the top row there, in the channels
+# between the tag macros.
 set core [$block getCoreArea]
 set tag_bottom [$core yMax]
 foreach inst [$block getInsts] {
@@ -33,8 +36,9 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -off
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0 \
   -number_of_straps [expr {int(($tag_offset - 2.0) / 10.0)}]
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 2.0 -pitch 8.0 -offset [expr {$tag_offset + 1.0}] \
-  -number_of_straps [expr {int(($core_height - $tag_offset - 1.0) / 8.0)}]
+set upper_straps [expr {int(($core_height - $tag_offset + 2.5 - 6.5) / 8.0) + 1}]
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 2.0 -pitch 8.0 \
+  -offset [expr {$core_height - 6.5 - 8.0 * ($upper_straps - 1)}] -number_of_straps $upper_straps
 
 # The bumps stand on a 50 um grid centred on the die, with every pad wholly on it. The M9 straps
 # keep a 10 um pitch, so that each bump has one strap of its own net 2.5 um and one 7.5 um from its
