@@ -8,12 +8,13 @@ source $::env(PFE_FLOW)/corners.tcl
 # and six scan-enable pins over the slew limit at SS. The second round asks for more margin, since
 # it touches few cells.
 set round $::env(PFE_ECO_ROUND)
-dict set rounds 1 {input 5_route.odb output 6_eco.odb name eco log 6_eco.log hold_margin 4 slew_margin 10 hold_trigger 0.0}
-dict set rounds 2 {input 6_eco.odb output 6_final.odb name eco2 log 6_eco2.log hold_margin 6 slew_margin 20 hold_trigger 2.0}
-dict with rounds $round {}
-set spef $build/[file rootname $input].spef
+dict set rounds 1 {input 5_route.odb output 6_eco.odb stage eco log 6_eco.log hold_margin 4 slew_margin 10 hold_trigger 0.0}
+dict set rounds 2 {input 6_eco.odb output 6_final.odb stage eco2 log 6_eco2.log hold_margin 6 slew_margin 20 hold_trigger 2.0}
+lassign [lmap key {input output stage log hold_margin slew_margin hold_trigger} {dict get $rounds $round $key}] \
+  eco_input eco_output eco_stage eco_log hold_margin slew_margin hold_trigger
+set spef $build/[file rootname $eco_input].spef
 
-pfe_read_db_corners $input
+pfe_read_db_corners $eco_input
 set ::clock_tree_built 1
 pfe_read_sdc $::env(PFE_SDC)
 pfe_set_parasitics
@@ -33,7 +34,7 @@ foreach net [$block getNets] {
     incr renamed
   }
 }
-lappend figures ${name}_renamed_nets $renamed
+lappend figures ${eco_stage}_renamed_nets $renamed
 set renamed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -42,7 +43,7 @@ foreach inst [$block getInsts] {
     incr renamed
   }
 }
-lappend figures ${name}_renamed_instances $renamed
+lappend figures ${eco_stage}_renamed_instances $renamed
 
 # EXTRACTION
 # The kit has one set of extraction rules, which serves both corners, as in sign-off. Extraction
@@ -61,9 +62,9 @@ foreach corner {slow fast} {
 # The port budgets count from the mean clock arrival, which the constraints compute as they are
 # read, so they are read again once the parasitics are in.
 pfe_read_sdc $::env(PFE_SDC)
-set figures [concat $figures [pfe_slack_figures ${name}_before]]
-report_checks -path_delay max -group_path_count 20 -format end > $reports/${name}_setup_before.txt
-report_checks -path_delay min -group_path_count 20 -format end > $reports/${name}_hold_before.txt
+set figures [concat $figures [pfe_slack_figures ${eco_stage}_before]]
+report_checks -path_delay max -group_path_count 20 -format end > $reports/${eco_stage}_setup_before.txt
+report_checks -path_delay min -group_path_count 20 -format end > $reports/${eco_stage}_hold_before.txt
 
 proc worst {corner min_max} {
   sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $min_max]
@@ -76,9 +77,58 @@ set hold_free [expr {min([worst slow min], [worst fast min])}]
 pfe_read_sdc $::env(PFE_SDC)
 set setup [worst slow max]
 set slews [sta::max_slew_violation_count]
-lappend figures ${name}_hold_free_wns_ps [format %.1f $hold_free] ${name}_slew_violations_before $slews
+lappend figures ${eco_stage}_hold_free_wns_ps [format %.1f $hold_free] ${eco_stage}_slew_violations_before $slews
 lassign [pfe_port_skew] count port_mean port_worst
-lappend figures ${name}_port_skew_before_ps [format %.1f $port_worst]
+lappend figures ${eco_stage}_port_skew_before_ps [format %.1f $port_worst]
+
+# SCAN-ENABLE NETS
+# The scan-enable nets fan out to 60 to 90 flops each from one BUFx24. After routing, their wires,
+# not their drivers, set the slew: in run F3 a driver's output switched in 40 to 80 ps and its far
+# loads in up to 342 ps at FF, against the kit's 320 ps on every pin. The resizer judges these nets
+# by its own estimate of the wire and leaves them as they are. Every net with a scan-enable pin over
+# the threshold is split here: its loads are sorted along the longer side of their box and cut into
+# even groups of at most group_size, and each group gets a BUFx4f at its centroid.
+proc split_slow_nets {threshold group_size} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set nets [dict create]
+  foreach pin [get_pins -hierarchical */SE] {
+    if {[get_property $pin slew_max] > $threshold} {
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      dict set nets [$net getName] $net
+    }
+  }
+  set buffers 0
+  dict for {name net} $nets {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list $iterm $x $y]
+      }
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set loads [lsort -integer -index $axis $loads]
+    set groups [expr {([llength $loads] + $group_size - 1) / $group_size}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+      set group [lrange $loads $first [expr {$first + $size - 1}]]
+      set cx [expr {double([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]]) / [llength $group] / $dbu}]
+      set cy [expr {double([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]]) / [llength $group] / $dbu}]
+      set pins [lmap load $group {
+        set iterm [lindex $load 0]
+        get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }]
+      insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $pins -location [list $cx $cy] \
+        -buffer_name se_split -net_name se_split_net
+      incr buffers
+    }
+  }
+  return [list [dict size $nets] $buffers]
+}
 
 # Sign-off holds every port register within 53.3 ps of the mean; the ECO moves those beyond 40 ps
 # once the worst is over 45 ps. Setup is repaired up to +20 ps at SS, the least that hold repair
@@ -86,10 +136,10 @@ lappend figures ${name}_port_skew_before_ps [format %.1f $port_worst]
 # and sign-off's.
 if {$setup >= 20.0 && $hold_free >= $hold_trigger && $slews == 0 && $port_worst <= 45.0} {
   puts "eco: round $round, nothing to repair"
-  pfe_write_db $output
+  pfe_write_db $eco_output
 } elseif {!$::env(PFE_ECO_REPAIR)} {
   puts "eco: repair switched off, the routed database is taken as it is"
-  pfe_write_db $output
+  pfe_write_db $eco_output
 } else {
   # REPAIR
   # Only new and resized cells may move: every placed cell is locked around the legalization.
@@ -99,9 +149,21 @@ if {$setup >= 20.0 && $hold_free >= $hold_trigger && $slews == 0 && $port_worst 
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
   global_route -start_incremental
+
+  # Nets that the repair makes or changes have no extraction. Without estimates the resizer takes
+  # them as wire-free (EST-0027), as in run F3's ECO. Placement estimates are made once the fillers
+  # are gone (EST-0104 otherwise), and the extraction is read again over them, so that it holds on
+  # every net it covers and the estimates serve the rest.
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  pfe_read_sdc $::env(PFE_SDC)
   set_dont_use $dont_use
   pfe_free_cases $::env(PFE_SDC)
   repair_design -slew_margin $slew_margin -cap_margin 10
+  lassign [split_slow_nets 240.0 24] split_nets split_buffers
+  lappend figures ${eco_stage}_split_nets $split_nets ${eco_stage}_split_buffers $split_buffers
   pfe_hold_cases $::env(PFE_SDC)
   repair_timing -setup -setup_margin 20 -repair_tns 100 -max_utilization 75
   set_dont_use [concat $dont_use $slvt_cells]
@@ -115,7 +177,7 @@ if {$setup >= 20.0 && $hold_free >= $hold_trigger && $slews == 0 && $port_worst 
   if {$port_worst > 45.0} {
     set port_nets [pfe_port_registers 40.0]
   }
-  lappend figures ${name}_port_registers_moved [expr {[llength $port_nets] / 2}]
+  lappend figures ${eco_stage}_port_registers_moved [expr {[llength $port_nets] / 2}]
 
   # A leaf net that lost its last register to a move would have a driver and no guide to a load
   # (DRT-0222, seen at global route of run F3), so its buffer goes.
@@ -132,7 +194,7 @@ if {$setup >= 20.0 && $hold_free >= $hold_trigger && $slews == 0 && $port_worst 
     odb::dbInst_destroy $driver
     odb::dbNet_destroy $net
   }
-  lappend figures ${name}_clock_buffers_removed [llength $emptied]
+  lappend figures ${eco_stage}_clock_buffers_removed [llength $emptied]
 
   set locked {}
   foreach inst [$block getInsts] {
@@ -214,9 +276,9 @@ if {$setup >= 20.0 && $hold_free >= $hold_trigger && $slews == 0 && $port_worst 
       incr rerouted
     }
   }
-  lappend figures ${name}_changed_cells [llength $changed]
-  lappend figures ${name}_rerouted_nets $rerouted
-  if {[catch {global_route -end_incremental -congestion_report_file $reports/${name}_congestion.rpt} message]} {
+  lappend figures ${eco_stage}_changed_cells [llength $changed]
+  lappend figures ${eco_stage}_rerouted_nets $rerouted
+  if {[catch {global_route -end_incremental -congestion_report_file $reports/${eco_stage}_congestion.rpt} message]} {
     puts "check: FAIL global route after the ECO left overflow: $message"
     exit 1
   }
@@ -228,10 +290,10 @@ if {$setup >= 20.0 && $hold_free >= $hold_trigger && $slews == 0 && $port_worst 
   # as it was before the route, so the nets of that cell and of its row neighbours within 2 um lose
   # their wires too and the route runs again, twice at most. Should the log name no pin, the reach
   # around every changed cell grows to 3 um instead.
-  set log [file join $build logs $log]
+  set log [file join $build logs $eco_log]
   set seen [expr {[file exists $log] ? [file size $log] : 0}]
   set retries 0
-  while {[catch {detailed_route -output_drc $reports/${name}_route_drc.rpt -verbose 1} message]} {
+  while {[catch {detailed_route -output_drc $reports/${eco_stage}_route_drc.rpt -verbose 1} message]} {
     set handle [open $log r]
     seek $handle $seen
     set text [read $handle]
@@ -263,19 +325,19 @@ if {$setup >= 20.0 && $hold_free >= $hold_trigger && $slews == 0 && $port_worst 
     set count [unroute_around $stuck [expr {$reach * $dbu}]]
     puts "eco: detailed route stopped on [llength $stuck] pins without access, $count nets around them unrouted, attempt [expr {$retries + 1}]"
   }
-  lappend figures ${name}_route_retries $retries
-  lappend figures ${name}_router_violations [pfe_router_violations $reports/${name}_route_drc.rpt]
-  pfe_write_db $output
+  lappend figures ${eco_stage}_route_retries $retries
+  lappend figures ${eco_stage}_router_violations [pfe_router_violations $reports/${eco_stage}_route_drc.rpt]
+  pfe_write_db $eco_output
 }
 
 # TIMING AFTER THE ECO
 # Nets that the ECO made or rerouted keep the resizer's estimates, so these figures are close to
 # sign-off's, not equal to them.
-set figures [concat $figures [pfe_slack_figures ${name}_after]]
-report_checks -path_delay max -group_path_count 20 -format end > $reports/${name}_setup.txt
-report_checks -path_delay min -group_path_count 20 -format end > $reports/${name}_hold.txt
+set figures [concat $figures [pfe_slack_figures ${eco_stage}_after]]
+report_checks -path_delay max -group_path_count 20 -format end > $reports/${eco_stage}_setup.txt
+report_checks -path_delay min -group_path_count 20 -format end > $reports/${eco_stage}_hold.txt
 lassign [pfe_port_skew] count port_mean port_worst
-lappend figures ${name}_port_skew_ps [format %.1f $port_worst]
+lappend figures ${eco_stage}_port_skew_ps [format %.1f $port_worst]
 set figures [concat $figures [pfe_cell_figures]]
-lappend figures ${name}_seconds [expr {[clock seconds] - $stage_start}]
-pfe_figures $name $figures
+lappend figures ${eco_stage}_seconds [expr {[clock seconds] - $stage_start}]
+pfe_figures $eco_stage $figures
