@@ -451,3 +451,64 @@ runs record.
      - minor
      - Port registers move only after the last repair of a stage.
      - the stage's own run
+   * - K8
+     - The ECO judged every endpoint and pin met on its own extraction, and
+       sign-off found one hold endpoint at -2.6 ps at FF and scan-enable pins
+       over the slew limit (run F3). The repair session had no estimates for
+       the nets it made (EST-0027), so it took them as wire-free.
+     - serious
+     - The repair session makes placement estimates once the fillers are
+       gone and reads the extraction over them. A second round extracts the
+       first round's route and repairs what is left: hold below +2 ps with
+       6 ps of margin, and slew with 20% of margin. Its extraction of F3's
+       final layout gave the same hold miss (-2.6 ps) and the same 70 pins
+       as sign-off.
+     - the second round's figures and sign-off's slack and electrical checks
+   * - K9
+     - The scan-enable nets fan out to 60 to 90 flops from one BUFx24.
+       Routed, their wires set the slew: a driver switches in 40 to 80 ps and
+       its far loads in up to 342 ps at FF (limit 320 ps). The resizer judges
+       these nets by its own wire estimate and leaves them alone (45 of 70
+       pins still over after its repair on F3's layout).
+     - serious
+     - The ECO splits every net with a scan-enable pin over 240 ps into
+       groups of at most 24 loads along the longer side of their box, each
+       driven by a BUFx4f at its centroid (32 nets and 111 buffers on F3's
+       layout, no pin over on estimates). The stitch still builds the wide
+       nets; limiting their fanout there is open.
+     - sign-off's electrical check
+   * - K10
+     - The tree builder hangs a few registers on nets that also drive clock
+       buffers. One, on a trunk net of the c4 gate of tag pipeline 0 that
+       spans 37 um, had 66.6 ps of clock slew at TT (limit 60 ps, run F3).
+     - minor
+     - After the tree, such a register moves to the nearest leaf net of the
+       same gate if its driver is within 15 um (two of three on F3's tree;
+       the third, 30 um from a leaf, stays and passed).
+     - sign-off's clocks check
+   * - K11
+     - The M8 straps over the tag row counted up from its lower edge and
+       left the top 10 um of the core without M8. Both rails' worst drop lay
+       in the top row there, between the tag macros (VSS 2.36% in run F3,
+       above the 2.35% mark).
+     - minor
+     - The upper M8 straps count down from the core's top edge, the last
+       pair ending 0.5 um below it.
+     - sign-off's ir check
+   * - K12
+     - The clock report took every arrival modulo half the period, which
+       folded SS latencies over 533 ps and gave an SS skew of 533 ps in run
+       F3.
+     - minor
+     - Half the period comes off only for registers behind an odd number of
+       inverters.
+     - the clock report of the tree stage
+   * - K13
+     - The ECO's retry on DRT-1231 reads the pin's name from the session's
+       log, which OpenROAD writes late: in run F4 the line was not yet in
+       the file, so the first retry unrouted 9,818 nets around every changed
+       cell, and the router stopped again on the same pin an hour later.
+     - serious
+     - Open. The retry must take the pin from the router, and a cell that
+       leaves a pin without access must move.
+     - the ECO's retries and router violations

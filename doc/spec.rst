@@ -1338,14 +1338,18 @@ there to the cell rails and the macros' M4 supply pins:
    * - M8
      - 1.6 (2.0 over the tag row)
      - 10 (8 over the tag row)
-     - mesh, horizontal
+     - mesh, horizontal; over the tag row counted down from the core's top
+       edge
    * - M9
      - 2.0
      - 10
      - mesh, vertical, block pins
 
 VDD and VSS straps of one layer alternate, 5 um apart on M8 and M9 (4 um over
-the tag row). The M9 straps are as wide as the layer allows. The M8 straps over the tag row are wider and closer because the
+the tag row). The M9 straps are as wide as the layer allows. The M8 straps over the tag row are laid from the core's top edge down,
+so that the last pair ends 0.5 um inside it. Counted up from the tag row, as
+up to run F3, they left the top 10 um without M8, and the worst drop of both
+rails lay in the top row there, in the channels between the tag macros. The M8 straps over the tag row are wider and closer because the
 macros set the highest current density there. Vias between M6 and M7 use a
 cut pitch of 0.078 um and those between M8 and M9 0.114 um, to meet the deck's
 V6 and V8 spacing. The analysis feeds each bump as its footprint on the M9
@@ -1602,9 +1606,17 @@ they came 15 to 18.5 ps later at FF with global-route estimates than with
 placement estimates, against 8 ps for the ungated tree. The global router
 also lays the clock nets differently on each run, which moved hold by up to
 40 ps between two routes of one placement in run F3. Hold is therefore
-repaired twice: after the tree on placement estimates with 8 ps of margin,
-and after routing on extracted parasitics, where the clock is known. Global
-route repairs only setup, slew and capacitance.
+repaired after the tree on placement estimates with 8 ps of margin, and
+after routing on extracted parasitics, where the clock is known, in two ECO
+rounds: the first with 4 ps of margin, the second, on an extraction of the
+first one's route, with 6 ps wherever hold is under +2 ps. Global route
+repairs only setup, slew and capacitance.
+
+The tree builder hangs a few registers on nets that also drive clock
+buffers, whose wires span tens of um. After the tree such a register moves
+to the nearest leaf net of the same gate, if its driver is within 15 um,
+which also clocks it at the depth of its siblings. In run F3 one of them had
+66.6 ps of clock slew at TT, against 60 ps.
 
 Port budgets count from the mean clock arrival at the port registers, so a
 port register far from that mean loses the difference. After the tree a

@@ -8,8 +8,8 @@ ideal and wires are estimated from placement; after routing the figures come
 from extracted parasitics. Area is standard-cell area without macros, taps or
 fill. Runs P1 to P5 stopped at detailed placement, so they have no hold,
 overflow or DRC figure of their own. The F1 rows are the stages of one run,
-the first full pass, the F2 rows those of the second and the F3 rows those of
-the third.
+the first full pass, the F2 rows those of the second, the F3 rows those of
+the third and the F4 rows those of the fourth, which was stopped in the ECO.
 
 .. list-table::
    :header-rows: 1
@@ -267,3 +267,36 @@ the third.
      - 72,503
      - 10,531.0
      - `third pass <2026-12-21-third-pass.rst>`_
+   * - F4 global route
+     - 583d86d
+     - fresh clone: synthesis to global route and repair
+     - -53.6
+     - -78.2
+     - -49.0 (SS), -40.4 (FF)
+     - 0
+     -
+     - 71,744
+     - 10,476.1
+     - `fourth pass <2026-12-21-fourth-pass.rst>`_
+   * - F4 routed
+     - 583d86d
+     - detailed route to the end
+     - -47.0 (flow's extraction)
+     -
+     - -50.5 (worst corner)
+     - 0
+     - 0 router violations
+     - 71,744
+     - 10,476.1
+     - `fourth pass <2026-12-21-fourth-pass.rst>`_
+   * - F4 ECO
+     - 583d86d
+     - first ECO round: repair, then the router stopped twice on DRT-1231; stopped in the third attempt
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - `fourth pass <2026-12-21-fourth-pass.rst>`_

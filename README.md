@@ -11,7 +11,17 @@ feedthrough.
 
 ![Routed layout, run F3](runs/final.png)
 
-The block is **not signed off**. Run F3, the third full pass, took the
+The block is **not signed off**, and release 1.0 is not made. Run F4, meant
+as the release run from a fresh clone with the fixes below, reached the
+first ECO round's detailed route and was stopped there when the working
+session ended, with no GDS and no sign-off (record
+`runs/2026-12-21-fourth-pass.rst`). Its fixes since F3 are the ECO's second
+round, placement estimates for the nets the ECO makes and the split of long
+scan-enable nets (on F3's layout, the second round's extraction matched
+sign-off's hold miss and slew count, and the split left no pin over the limit
+on estimates), the move of registers off clock trunk nets, and M8 straps up
+to the core's top edge; design review, rows K8 to K12. The figures below are
+still F3's, the latest whole sign-off. Run F3, the third full pass, took the
 frozen RTL (commit 6e4f25c, synthesized with the fix of commit 30680dc) on
 the 1.4:1 die through clock tree, global and detailed route, a timing ECO
 with its own reroute, fill and GDS, to a whole sign-off run in all four modes
@@ -20,7 +30,7 @@ Its verdict is SIGNOFF FAIL with 24 checks passed and three open: slack (one
 hold endpoint 2.6 ps short at FF), clocks (one clock pin at 66.6 ps of slew
 against 60 ps at TT) and electrical (6 scan-enable pins over the slew limit
 at SS, 70 at FF). The rtl check now proves every register and output equal to
-the RTL and fails only on its pending row, which this commit removes. Port
+the RTL and failed only on its pending row, which has since been removed. Port
 skew, routing, DRC, LVS, parasitics, the drop on both rails, power, gatesim
 and the goals pass. Every open item is listed in `signoff/pending`, and the
 record of the pass is `runs/2026-12-21-third-pass.rst`. The own checks all pass on
@@ -76,7 +86,7 @@ is installed (`$FLOW_HOME/platforms/asap7`).
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, mutants and coverage checks, the flow through global placement and the scan stitch, sign-off's early checks on that database, and the floorplan and scan check |
 | `make flow` | synthesis, floorplan, power grid, timing-driven placement, scan stitch, detailed placement, timing report and floorplan check, in `build/pfe/` |
-| `make cts`, `make grt`, `make route`, `make eco`, `make final` | clock tree, global route, fill and detailed route, timing ECO, GDS |
+| `make cts`, `make grt`, `make route`, `make eco`, `make final` | clock tree, global route, fill and detailed route, timing ECO in two rounds, GDS |
 | `make handoff` | the hand-off views in `build/pfe/handoff/`: GDS, abstract LEF with the supply straps, Liberty per corner (one session each), netlist with and without physical cells, SPEF, SDC per mode (each read back into a fresh OpenSTA), pin order and traced scan chains |
 | `make signoff` | everything from a clean checkout to the GDS, the whole sign-off run, the hand-off views and the own checks |
 | `make own-checks` | the scan shift simulation, MBIST through the TAP, the four-state check, the target metrics and the floorplan check on the final layout |
