@@ -6,8 +6,10 @@ SIGNOFF_THREADS=14 SIGNOFF_ARGS=--record`` on a fresh clone of commit
 55b02b3 with an empty ``build/``. Commit 583d86d changed the ECO script
 alone and was taken into the clone before the ECO stage began, so every
 stage ran on the content of 583d86d. The pass reached the first ECO round's
-detailed route and was stopped there by the end of the working session,
-with no GDS and no sign-off run. The latest whole sign-off therefore remains
+detailed route and was stopped there, 5 h 12 min after it started, once the
+rest (the ECO's reroute, the second round, GDS, sign-off and the own checks,
+about two and a half hours) could no longer finish within the working
+session. It has no GDS and no sign-off run. The latest whole sign-off therefore remains
 run F3's (``2026-12-21-third-pass.rst``).
 
 Changes since F3 (design review, rows K8 to K12):
@@ -131,8 +133,9 @@ first retry found no pin and unrouted the nets of every changed cell and its
 neighbours within 3 um instead, 9,818 nets. That route took 27.9 and 31.0
 minutes over its first two iterations and stopped on the same pin at the
 same point of its third. The third
-attempt, with the 13 nets within 2 um of the flop unrouted, was still in its
-first iterations when the session ended and the run was stopped.
+attempt, with the 13 nets within 2 um of the flop unrouted, was in its first
+iterations when the run was stopped, so whether it would have passed the pin
+is not known.
 
 The flop's placement is F3's, where the ECO routed without this error, so
 the cause is a cell that this ECO placed beside it. The nets around the pin

@@ -13,8 +13,9 @@ feedthrough.
 
 The block is **not signed off**, and release 1.0 is not made. Run F4, meant
 as the release run from a fresh clone with the fixes below, reached the
-first ECO round's detailed route and was stopped there when the working
-session ended, with no GDS and no sign-off (record
+first ECO round's detailed route and was stopped there, since the rest
+could no longer finish within the working session, with no GDS and no
+sign-off (record
 `runs/2026-12-21-fourth-pass.rst`). Its fixes since F3 are the ECO's second
 round, placement estimates for the nets the ECO makes and the split of long
 scan-enable nets (on F3's layout, the second round's extraction matched
