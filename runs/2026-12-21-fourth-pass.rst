@@ -137,9 +137,10 @@ attempt, with the 13 nets within 2 um of the flop unrouted, was in its first
 iterations when the run was stopped, so whether it would have passed the pin
 is not known.
 
-The flop's placement is F3's, where the ECO routed without this error, so
-the cause is a cell that this ECO placed beside it. The nets around the pin
-were unrouted only on the third attempt.
+The stages up to the tree gave F3's figures, so the flop most likely stands
+where it stood in F3, whose ECO routed without this error; a cell that this
+ECO placed beside it is the likely cause, which was not checked. The nets
+around the pin were unrouted only on the third attempt.
 
 State at the stop
 -----------------
