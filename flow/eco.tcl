@@ -8,10 +8,10 @@ source $::env(PFE_FLOW)/corners.tcl
 # and six scan-enable pins over the slew limit at SS. The second round asks for more margin, since
 # it touches few cells.
 set round $::env(PFE_ECO_ROUND)
-dict set rounds 1 {input 5_route.odb output 6_eco.odb stage eco log 6_eco.log hold_margin 4 slew_margin 10 hold_trigger 0.0}
-dict set rounds 2 {input 6_eco.odb output 6_final.odb stage eco2 log 6_eco2.log hold_margin 6 slew_margin 20 hold_trigger 2.0}
-lassign [lmap key {input output stage log hold_margin slew_margin hold_trigger} {dict get $rounds $round $key}] \
-  eco_input eco_output eco_stage eco_log hold_margin slew_margin hold_trigger
+dict set rounds 1 {input 5_route.odb output 6_eco.odb stage eco hold_margin 4 slew_margin 10 hold_trigger 0.0}
+dict set rounds 2 {input 6_eco.odb output 6_final.odb stage eco2 hold_margin 6 slew_margin 20 hold_trigger 2.0}
+lassign [lmap key {input output stage hold_margin slew_margin hold_trigger} {dict get $rounds $round $key}] \
+  eco_input eco_output eco_stage hold_margin slew_margin hold_trigger
 set spef $build/[file rootname $eco_input].spef
 
 pfe_read_db_corners $eco_input
@@ -286,43 +286,66 @@ if {$setup >= 20.0 && $hold_free >= $hold_trigger && $slews == 0 && $port_worst 
   pfe_fill
 
   # DETAILED ROUTE
-  # A pin that the router finds without an access point stops it (DRT-1231). The database is left
-  # as it was before the route, so the nets of that cell and of its row neighbours within 2 um lose
-  # their wires too and the route runs again, twice at most. Should the log name no pin, the reach
-  # around every changed cell grows to 3 um instead.
-  set log [file join $build logs $eco_log]
-  set seen [expr {[file exists $log] ? [file size $log] : 0}]
+  # A pin that the router finds without an access point stops it (DRT-1231). In run F4 this came
+  # in the router's third iteration, on a pin of a cell that the repair had not touched, and it
+  # came again on the same pin after every net within 3 um of each changed cell had lost its wires:
+  # freeing the wires does not help, the cell has to move. The router's own messages are captured
+  # as it writes them (OpenROAD's log file is written late, so run F4's retry found no pin name in
+  # it). Each cell named moves to the nearest place with two free sites on each side, every other
+  # cell locked, the fill is laid again, the nets of the cell and of its row neighbours within 2 um
+  # lose their wires, and the route runs again, twice at most. A stop that names no pin fails.
+  proc move_stuck {insts} {
+    set block [ord::get_db_block]
+    remove_fillers
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $insts} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    foreach inst $insts {
+      set_placement_padding -instances [sta::find_instance [$inst getName]] -left 2 -right 2
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    foreach inst $insts {
+      set_placement_padding -instances [sta::find_instance [$inst getName]] -left 1 -right 1
+    }
+    pfe_fill
+  }
+
   set retries 0
-  while {[catch {detailed_route -output_drc $reports/${eco_stage}_route_drc.rpt -verbose 1} message]} {
-    set handle [open $log r]
-    seek $handle $seen
-    set text [read $handle]
-    close $handle
-    set seen [file size $log]
+  while 1 {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $reports/${eco_stage}_route_drc.rpt -verbose 1} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
     set stuck {}
-    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} "$text\n$message"] {
-      set name [string map {\\ {}} [file dirname $pin]]
-      set inst [$block findInst $name]
+    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+      set inst [$block findInst [file dirname $pin]]
       if {$inst eq "NULL"} {
-        set inst [$block findInst [file dirname $pin]]
+        set inst [$block findInst [string map {\\ {}} [file dirname $pin]]]
       }
       if {$inst ne "NULL" && $inst ni $stuck} {
         lappend stuck $inst
       }
     }
-    if {$retries == 2 || (![llength $stuck] && $retries)} {
+    if {$retries == 2 || ![llength $stuck]} {
       puts "check: FAIL the ECO's detailed route stopped: $message"
       exit 1
     }
-    if {![llength $stuck]} {
-      puts "eco: no pin named in the log, every changed cell's neighbours within 3 um are unrouted"
-      set stuck $changed
-      set reach 3
-    } else {
-      set reach 2
-    }
     incr retries
-    set count [unroute_around $stuck [expr {$reach * $dbu}]]
+    set places [lmap inst $stuck {$inst getLocation}]
+    move_stuck $stuck
+    foreach inst $stuck place $places {
+      puts "eco: [$inst getName] had a pin without access at $place, moved to [$inst getLocation]"
+    }
+    set count [unroute_around $stuck [expr {2 * $dbu}]]
     puts "eco: detailed route stopped on [llength $stuck] pins without access, $count nets around them unrouted, attempt [expr {$retries + 1}]"
   }
   lappend figures ${eco_stage}_route_retries $retries
