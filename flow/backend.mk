@@ -11,7 +11,7 @@ PFE_SIGNOFF_OUT    ?= build/signoff/pfe
 
 export PFE_BACKEND_THREADS PFE_SRAM_OFFSET_PS PFE_ECO_REPAIR PFE_ROUTE_END_ITER
 
-.PHONY: cts grt route eco final handoff own-checks backend bumps signoff
+.PHONY: cts grt route eco final handoff own-checks own-sims own-metrics backend bumps signoff
 
 cts: $(PFE_BUILD)/4_cts.odb
 grt: $(PFE_BUILD)/5_grt.odb
@@ -96,13 +96,18 @@ $(PFE_HANDOFF)/stamp: $(PFE_BUILD)/6_final.gds $(PFE_MODE_FILES) scripts/check_h
 	@touch $@
 
 # OWN CHECKS
-# Scan shift, MBIST and four-state simulations of the final netlist, and the targets that sign-off
-# does not measure. The metrics read sign-off's power report of the same layout.
-own-checks: $(PFE_BUILD)/6_final.gds
+# Scan shift, MBIST and four-state simulations of the hand-off netlist, and the targets that
+# sign-off does not measure. The metrics read sign-off's power report of the same layout, so they
+# come last.
+own-checks: own-sims own-metrics
+
+own-sims: $(PFE_BUILD)/6_final.gds
 	python3 scripts/scan_shift_sim --netlist $(PFE_HANDOFF)/$(PFE_TOP).v --chains $(PFE_BUILD)/reports/scan_chains.txt \
 	  --work $(PFE_BUILD)/own/scan
 	python3 scripts/mbist_gate_sim --netlist $(PFE_HANDOFF)/$(PFE_TOP).v --work $(PFE_BUILD)/own/mbist
 	python3 scripts/xcheck --netlist $(PFE_HANDOFF)/$(PFE_TOP).v --work $(PFE_BUILD)/own/xcheck
+
+own-metrics: $(PFE_BUILD)/6_final.gds
 	python3 scripts/metrics.py --def $(PFE_BUILD)/6_final.def --netlist $(PFE_BUILD)/1_synth.v \
 	  --lef-dir $(PLATFORM_DIR)/lef --power $(PFE_SIGNOFF_OUT)/power/instances.tsv \
 	  --scan-report $(PFE_BUILD)/reports/scan_chains.txt --utilization $(PFE_UTILIZATION)
@@ -115,9 +120,13 @@ bumps: $(PFE_BUILD)/placed.odb
 	$(PYTHON) scripts/bump_sources.py $(PFE_BUILD)/placed.def signoff/pfe.bumps.toml
 
 # SIGN-OFF
-# Every stage from the sources to the GDS and the views, the whole sign-off run, and the own checks,
-# which read its power report. The own checks run whatever the verdict, and the target fails if
-# either failed.
+# Every stage from the sources to the GDS, then the whole sign-off run beside the hand-off views and
+# the own simulations, which read the layout and not sign-off's reports, and last the metrics,
+# which read its power report. Sign-off's threads and the views' single sessions fill the
+# machine together. Every part runs whatever the others gave, and the target fails if any failed.
 signoff: final bumps
-	@rc=0; $(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) -j $(SIGNOFF_THREADS) --out $(PFE_SIGNOFF_OUT) || rc=1; \
-	  $(MAKE) handoff || rc=1; $(MAKE) own-checks || rc=1; exit $$rc
+	@mkdir -p build/signoff
+	@rc=0; { $(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) -j $(SIGNOFF_THREADS) --out $(PFE_SIGNOFF_OUT) \
+	    > build/signoff/pfe.log 2>&1; echo $$? > build/signoff/pfe.rc; } & \
+	  $(MAKE) handoff || rc=1; $(MAKE) own-sims || rc=1; wait; cat build/signoff/pfe.log; \
+	  test "$$(cat build/signoff/pfe.rc)" = 0 || rc=1; $(MAKE) own-metrics || rc=1; exit $$rc
