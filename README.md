@@ -9,35 +9,18 @@ block, level `pfe` with top module `pfe_top`, in ASAP7 at 937.5 MHz, with 14
 SRAM macros, full scan, memory BIST over an IEEE 1149.1 TAP and a 288-bit GPU
 feedthrough.
 
-![Routed layout, run F3](runs/final.png)
+<img src="runs/final.png" width="480" alt="Routed layout of run F3">
 
-The block is **not signed off**, and release 1.0 is not made. Run F4, meant
-as the release run from a fresh clone with the fixes below, reached the
-first ECO round's detailed route and was stopped there, since the rest
-could no longer finish within the working session, with no GDS and no
-sign-off (record
-`runs/2026-12-21-fourth-pass.rst`). Its fixes since F3 are the ECO's second
-round, placement estimates for the nets the ECO makes and the split of long
-scan-enable nets (on F3's layout, the second round's extraction matched
-sign-off's hold miss and slew count, and the split left no pin over the limit
-on estimates), the move of registers off clock trunk nets, and M8 straps up
-to the core's top edge; design review, rows K8 to K12. The figures below are
-still F3's, the latest whole sign-off. Run F3, the third full pass, took the
-frozen RTL (commit 6e4f25c, synthesized with the fix of commit 30680dc) on
-the 1.4:1 die through clock tree, global and detailed route, a timing ECO
-with its own reroute, fill and GDS, to a whole sign-off run in all four modes
-at SS, TT and FF (scripts of commit b4297d6, figures in `runs/signoff.csv`).
-Its verdict is SIGNOFF FAIL with 24 checks passed and three open: slack (one
-hold endpoint 2.6 ps short at FF), clocks (one clock pin at 66.6 ps of slew
-against 60 ps at TT) and electrical (6 scan-enable pins over the slew limit
-at SS, 70 at FF). The rtl check now proves every register and output equal to
-the RTL and failed only on its pending row, which has since been removed. Port
-skew, routing, DRC, LVS, parasitics, the drop on both rails, power, gatesim
-and the goals pass. Every open item is listed in `signoff/pending`, and the
-record of the pass is `runs/2026-12-21-third-pass.rst`. The own checks all pass on
-this layout: scan shift, MBIST over the TAP and four-state simulations of the
-final netlist, utilization (52.6%), SLVT share, hold buffers (4.36%), chain
-balance, macro power and the floorplan check.
+*Routed layout of run F3 (the latest whole sign-off): the 14 SRAM macros,
+standard cells and signal routing, supply nets hidden.*
+
+**The block is not signed off, and release 1.0 is not made.** The latest
+whole sign-off, run F3 (RTL 6e4f25c, scripts b4297d6), gave SIGNOFF FAIL
+with 24 checks passed and three open: one hold endpoint 2.6 ps short at FF,
+one clock pin at 66.6 ps of slew against 60 ps, and scan-enable pins over the
+slew limit (6 at SS, 70 at FF). The fixes made since for each of them have
+not yet been through a whole sign-off: run F4 stopped in the ECO's reroute
+(section Closed and open below).
 
 ## Targets
 
@@ -76,6 +59,39 @@ rests on the kit's typical-only SRAM views and is an estimate where it
 touches a macro. The drop assumes a bump grid centred on the die, which
 integration must keep (specification, section Power grid, and integration notes, section Supply).
 
+## Closed and open
+
+Closed on the F3 layout, by sign-off's own checks: the lock, design, bench,
+mutant and coverage checks; equivalence of the routed netlist to the RTL;
+setup in all four modes; port budgets and port-register skew; routing, DRC,
+LVS and parasitics; the drop on both rails and power; the gate-level
+simulations; and the die-area goal. The own checks pass on the same layout:
+scan shift, MBIST over the TAP and four-state simulations of the final
+netlist, utilization, SLVT share, hold buffers, chain balance, macro power
+and the floorplan check.
+
+Open, each in `signoff/pending` with its figure:
+
+| check | F3 figure | fix in the flow since, not yet through a whole sign-off |
+|---|---|---|
+| slack | hold at FF: 1 of 26,160 endpoints 2.6 ps short, a scan link in tag pipeline 0 | the ECO's second round repairs on an extraction of the first round's route |
+| clocks | clock slew 66.6 ps on 1 of 12,271 clock pins (limit 60 ps at TT), on a register hung on a trunk net | the tree moves registers off trunk nets to the nearest leaf |
+| electrical | 6 scan-enable pins over 320 ps at SS, 70 at FF | the ECO splits scan-enable nets over 240 ps by location |
+
+Also open: release 1.0 itself (its notes, the hand-off views from its run
+and the tag), which waits for a whole pass that reaches SIGNOFF PASS. Known
+weaknesses of the flow, each stated in `doc/design_review.rst` (rows K8 to
+K13):
+
+- the ECO's detailed route takes about 28 minutes on each of its first three
+  iterations whatever it has to reroute, so a whole pass from a fresh clone
+  (about six and a half hours with two ECO rounds) is longer than a working
+  session
+- the router can stop on a pin without an access point (DRT-1231) on a cell
+  that the ECO did not touch; the retry that moves that cell has not yet run
+- the scan stitch builds scan-enable nets of 60 to 90 loads, left to the
+  ECO's split rather than capped at the stitch
+
 ## Building
 
 The tools are the machine's: `signoff` (the sign-off command, required),
@@ -89,8 +105,8 @@ is installed (`$FLOW_HOME/platforms/asap7`).
 | `make flow` | synthesis, floorplan, power grid, timing-driven placement, scan stitch, detailed placement, timing report and floorplan check, in `build/pfe/` |
 | `make cts`, `make grt`, `make route`, `make eco`, `make final` | clock tree, global route, fill and detailed route, timing ECO in two rounds, GDS |
 | `make handoff` | the hand-off views in `build/pfe/handoff/`: GDS, abstract LEF with the supply straps, Liberty per corner (one session each), netlist with and without physical cells, SPEF, SDC per mode (each read back into a fresh OpenSTA), pin order and traced scan chains |
-| `make signoff` | everything from a clean checkout to the GDS, the whole sign-off run, the hand-off views and the own checks |
-| `make own-checks` | the scan shift simulation, MBIST through the TAP, the four-state check, the target metrics and the floorplan check on the final layout |
+| `make signoff` | everything from a clean checkout to the GDS, then the whole sign-off run beside the hand-off views and the own simulations, and last the metrics, which read sign-off's power report |
+| `make own-checks` | the scan shift simulation, MBIST through the TAP and the four-state check on the hand-off netlist (`make own-sims`), and the target metrics and the floorplan check on the final layout (`make own-metrics`) |
 | `make bench` | sign-off's lock, design and bench checks |
 | `make model` | both Murphi models (outside CI) |
 | `make cases` | the reference model's directed cases in `tests/cases/` |
