@@ -4,16 +4,16 @@ pfe,bench_fill_per_kcycle,125
 pfe,bench_lookup_cycles,6
 pfe,bench_stream_end_ns,13902
 pfe,bench_stream_start_ns,9638
-pfe,cell_area_um2,10531
+pfe,cell_area_um2,10624.3
 pfe,core_area_um2,52165.2
 pfe,die_area_um2,54183.8
 pfe,excepted_endpoints,1396
 pfe,exceptions,59
-pfe,hold_slack_ns,-0.002602
+pfe,hold_slack_ns,0.001291
 pfe,max_delays_ns,1.06667
 pfe,period_ns,1.06667
-pfe,power_mw,62.8739
-pfe,setup_slack_ns,0.030504
+pfe,power_mw,62.9863
+pfe,setup_slack_ns,0.013766
 pfe,synth_cells,65411
 pfe,timed_endpoints,106678
-pfe,wire_length_um,700720
+pfe,wire_length_um,708774
