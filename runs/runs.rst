@@ -9,7 +9,8 @@ from extracted parasitics. Area is standard-cell area without macros, taps or
 fill. Runs P1 to P5 stopped at detailed placement, so they have no hold,
 overflow or DRC figure of their own. The F1 rows are the stages of one run,
 the first full pass, the F2 rows those of the second, the F3 rows those of
-the third and the F4 rows those of the fourth, which was stopped in the ECO.
+the third, the F4 rows those of the fourth, which was stopped in the ECO,
+and the F5 rows those of the fifth, the release run.
 
 .. list-table::
    :header-rows: 1
@@ -300,3 +301,47 @@ the third and the F4 rows those of the fourth, which was stopped in the ECO.
      -
      -
      - `fourth pass <2026-12-21-fourth-pass.rst>`_
+   * - F5 global route
+     - 24ce6b9
+     - fresh clone: synthesis to global route and repair
+     - -90.3
+     - -226.1
+     - -63.3 (SS), -53.0 (FF)
+     - 0
+     -
+     - 71,744
+     - 10,476.1
+     - `fifth pass <2026-12-21-fifth-pass.rst>`_
+   * - F5 routed
+     - 24ce6b9
+     - detailed route to the end
+     - -78.0 (flow's extraction)
+     - -155.3
+     - -70.3 (SS), -57.3 (FF)
+     - 0
+     - 0 router violations
+     - 71,744
+     - 10,476.1
+     - `fifth pass <2026-12-21-fifth-pass.rst>`_
+   * - F5 ECO, first round
+     - 24ce6b9
+     - repair and reroute, no router stop
+     - +10.8 (flow's extraction of its route)
+     - 0
+     - +5.8 (SS), -7.3 (FF)
+     - 0
+     - 0 router violations
+     - 73,086
+     - 10,587.3
+     - `fifth pass <2026-12-21-fifth-pass.rst>`_
+   * - F5 final
+     - 24ce6b9; sign-off at 207a3ca
+     - second ECO round, GDS, whole sign-off, hand-off views, own checks: SIGNOFF PASS
+     - +13.8 (sign-off)
+     - 0
+     - +10.6 (SS), +1.3 (FF)
+     - 0
+     - 0 router violations; drc and lvs pass
+     - 73,531
+     - 10,624.3
+     - `fifth pass <2026-12-21-fifth-pass.rst>`_
