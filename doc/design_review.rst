@@ -509,6 +509,42 @@ runs record.
        the file, so the first retry unrouted 9,818 nets around every changed
        cell, and the router stopped again on the same pin an hour later.
      - serious
-     - Open. The retry must take the pin from the router, and a cell that
-       leaves a pin without access must move.
+     - The retry captures the router's own messages as it writes them
+       (``utl::teeStringBegin``), moves each named cell to the nearest place
+       with two free sites on each side with every other cell locked, lays
+       the fill again, and unroutes the nets within 2 um of it; twice at
+       most, and a stop that names no pin fails the stage. On a copy of F3's
+       layout the move shifted the cell one site and no other cell. In run
+       F5 neither ECO round's router stopped, so the retry has not yet run on
+       a real stop.
      - the ECO's retries and router violations
+   * - K14
+     - Setup repair at global route judges the nets that slew repair has
+       just changed on the incremental route's parasitics, which are
+       optimistic until estimated again. Replayed on F5's tree database, the
+       worst path (``c3_data[508]`` to ``c4_conflict`` in tag pipeline 0)
+       read -75.3 ps before repair, -19.8 ps once slew repair had buffered
+       its long nets, +13.2 ps after setup repair and the end of the
+       incremental route, and -90.3 ps once the parasitics were estimated
+       again from the global route.
+     - minor
+     - Open at global route. The ECO closed the path on the extraction of
+       the routed layout (-78.0 ps before its first round, +10.8 ps before
+       its second, +13.8 ps at sign-off). A repair that estimates the
+       parasitics again and repeats until its figure holds is the next
+       step.
+     - the global-route stage's figures against its repair's own
+   * - K15
+     - The worst setup path launches from the gated ``rd_clk`` subtree of tag
+       pipeline 0 and is captured on the ungated ``clk_regs`` tree: at global
+       route of run F5 the launch clock arrived 111 ps after the capture
+       clock at SS. The tree's long-wire repair put two BUFx24 on the branch
+       to that clock gate, and the capture clock passes eight delay buffers
+       ahead of the ``clk_regs`` root.
+     - serious
+     - Open. The ECO closes the path by sizing, leaving +13.8 ps at sign-off
+       in run F5, below the +20 ps that hold repair keeps on the flow's own
+       extraction. Placing each clock gate at its sinks' centroid and
+       balancing gated subtrees against their ungated siblings at the tree
+       stage are the next steps.
+     - setup at SS, and the clock report's skew at SS (110.6 ps in F5)

@@ -31,11 +31,11 @@ interface document.
      - 14 fakeram macros inside the core, each with a 2 um halo
 
 The outline is the flow's setting. The core was fixed at RTL freeze, and run
-F3, the latest whole sign-off, reached 52.6% on it (cells and taps without
-fill, with the macros). Runs F1 and F2 had a die of 274.536 x 197.370 um; from
-run F3 on, the die is exactly 1.4:1 at nearly the same area, with the core
-near its middle on the site and row grid. Figures below are run F3's, on the
-outline above.
+F5, the release run, reached 52.7% on it (cells and taps without fill, with
+the macros). Runs F1 and F2 had a die of 274.536 x 197.370 um; from run F3 on,
+the die is exactly 1.4:1 at nearly the same area, with the core near its
+middle on the site and row grid. Figures below are run F5's unless they name
+another run.
 
 Clocks
 ------
@@ -117,14 +117,14 @@ outside the block:
 
 The delays count from the mean clock arrival at the block's registers, with
 a BUFx2 (LVT) driver on each input and 4 fF on each output. After the clock
-tree of run F3 that mean lay 468.2 ps after the ``clk`` pin at SS and
-247.6 ps at FF (at FF, ``hclk`` 66.6 ps and ``tck`` 78.6 ps).
+tree of run F5 that mean lay 480.5 ps after the ``clk`` pin at SS and
+247.5 ps at FF (``hclk`` 135.9 ps and 66.6 ps, ``tck`` 161.7 ps and 78.6 ps).
 The SoC's clock tree takes these insertion delays into account when it
 balances the block against its neighbors, and the Liberty view is written
 from the final layout with its propagated clocks. Sign-off holds every port
-register within 53.3 ps of the mean at SS. In run F3 every one of 1,078 port
-registers was within 46.6 ps of it after routing (run F2, on the earlier die,
-had missed it on 2 of 1,070, the worst at 67.4 ps).
+register within 53.3 ps of the mean at SS. In run F5 every port register was
+within 46.2 ps of it after routing, and sign-off's clocks check passed (run F2,
+on the earlier die, had missed it on 2 of 1,070, the worst at 67.4 ps).
 
 Resets
 ------
@@ -318,13 +318,12 @@ each rail. On the current outline that gives:
      - 4.711 from the west and east die edges, 15.365 from the south and
        north
 
-The drop was last analysed in run F3, on the current outline with the bumps
-above. At the workload's full load (62.87 mW) it was 2.274% on VDD and
-2.355% on VSS, against the 2.4% that holds the specification's 3% at 1.25
-times full load. Since run F3 the upper M8 straps count down from the core's
-top edge, where F3's worst drop lay; no whole sign-off has analysed that grid
-yet. The bump feed points are written again from each placed layout
-(``make bumps``) before its sign-off run.
+The drop was analysed in run F5, on the current outline with the bumps
+above and the upper M8 straps counted down from the core's top edge. At the
+workload's full load (62.99 mW) it was VDD 2.28% (16.0 mV) and VSS 2.27% (15.9 mV), against the 2.4% that holds the
+specification's 3% at 1.25 times full load (run F3, with the M8 straps
+counted up: 2.274% and 2.355%). The bump feed points are written again from
+each placed layout (``make bumps``) before its sign-off run.
 
 The analysis has no SoC grid between the bumps and the block's M9 pins, so
 the block takes the whole of the specification's limit. A grid or
@@ -383,7 +382,7 @@ Scan and MBIST on the tester
 For scan, the tester drives ``clk`` and ``hclk`` from one 100 MHz clock in
 shift and pulses one domain at its functional rate in capture. The 16 chains
 run from ``scan_in[c]`` to ``scan_out[c]`` on the west edge and are stitched
-after placement. In run F3 they held 757 or 758 flops, so a load takes 758
+after placement. In run F5 they held 757 or 758 flops, so a load takes 758
 shift cycles (7.58 us), with 4 lockup latches where a chain crosses between
 ``clk`` and ``hclk``. Every scan flop inverts the bit it passes on, and
 the chain order comes with the netlist.
@@ -396,9 +395,9 @@ reads 0x0002. The interface document (section Test access port and BIST
 register map) gives the instruction codes, the registers, the values read
 back and the cycle counts. A test takes the slice out of traffic. It drains
 the requests in flight, runs March C- on all 14 macros and clears them
-again. In run F3
+again. In run F5
 sign-off's gate-level simulation ran the testbench's MBIST test over the TAP
-on both netlists, and the own MBIST simulation of the final netlist passed
+on both netlists, and the own MBIST simulation of the hand-off netlist passed
 every macro with its status read over the TAP.
 
 What integration must keep
@@ -498,8 +497,9 @@ delay. The Liberty views are written from the functional constraints without
 kit has only a typical view of each fakeram macro, which the SS and FF
 sessions also use. A Liberty view is therefore an estimate wherever one of its
 arcs passes through a macro, and its library ``comment`` says so and names
-the ports. In run F2 no port reaches a macro without a register between them,
-so no arc passes through one and none of the three views is an estimate.
+the ports. In runs F2 and F5 no port reaches a macro without a register
+between them, so no arc passes through one and none of the three views is an
+estimate.
 ASAP7 has one set of extraction rules, so the three SPEF files are the same.
 
 The SDC files are the project's constraints as OpenSTA holds them once the

@@ -867,12 +867,12 @@ chains:
 
 - The scan flops are cut by height into 16 horizontal bands of equal count,
   chain c in band c from the south, so the chain lengths differ by at most
-  one flop, well within 2% of the mean (757 and 758 flops in run F3).
+  one flop, well within 2% of the mean (757 and 758 flops in runs F3 and F5).
 - A chain runs east along the lower half of its band and back west along the
   upper half. The ``hclk`` flops of a band stand together in the middle of
   its chain, so a chain crosses between ``clk`` and ``hclk`` twice at most
   and both its ends are on ``clk``. A lockup latch (DLLx1, on the launching
-  flop's clock) sits at each crossing: two chains hold four in run F3.
+  flop's clock) sits at each crossing: two chains hold four in runs F3 and F5.
 - ``scan_in[c]`` and ``scan_out[c]`` get a BUFx2 at the port and lie near
   their chain's ends. ``scan_en`` reaches every scan flop and every clock
   gate through a buffer tree.
@@ -1578,6 +1578,15 @@ so that neither wire exceeds its share. ``tap_tdo`` is launched on the falling
 edge of ``tck``, so its output delay of half a period counts from that edge.
 These figures rest on the typical-only SRAM views and are estimates.
 
+The budget above has no term for skew between the launch and capture trees,
+and the gated subtrees break that assumption. In run F5 the worst path, the
+tag compare of tag pipeline 0 (``c3_data`` to ``c4_conflict``), launched from
+the gated ``rd_clk`` subtree 111 ps after its capture flop's clock at SS on
+global-route estimates, which took 111 ps of its 875 ps for logic and wire.
+After routing it read -78.0 ps on the flow's extraction. The ECO closed it by
+slew buffers on its long nets and by sizing, to +13.8 ps at sign-off (design
+review, rows K14 and K15).
+
 Clock tree
 ~~~~~~~~~~
 
@@ -1592,7 +1601,7 @@ bounds the offset of the macro clocks to between 19 ps plus the skew and
 180 ps ahead of the flops within 40 um of each macro, and we aim at 40 ps at
 FF. Every chain length from none to four stages is measured after the tree
 and the nearest to 40 ps is kept. A stage adds 13 to 17 ps at FF, so a group
-lands within 9 ps of the aim. In run F3 the groups came 37.1 (north), 42.1
+lands within 9 ps of the aim. In runs F3 and F5 the groups came 37.1 (north), 42.1
 (south-west) and 46.6 ps (south-east) ahead on placement estimates, after
 4.7 ps for the south-east group in run F2, whose search assumed a stage
 delay of 24 ps.
@@ -1616,7 +1625,18 @@ The tree builder hangs a few registers on nets that also drive clock
 buffers, whose wires span tens of um. After the tree such a register moves
 to the nearest leaf net of the same gate, if its driver is within 15 um,
 which also clocks it at the depth of its siblings. In run F3 one of them had
-66.6 ps of clock slew at TT, against 60 ps.
+66.6 ps of clock slew at TT, against 60 ps. In run F5 the move took it and one
+other register to leaves (the third stayed, 30.3 um from the nearest leaf),
+and sign-off's clocks check passed.
+
+The ``clk`` skew of the flops is 110.6 ps at SS and 58.1 ps at FF after the
+tree of run F5 (minimum 439.2 ps, mean 480.5 ps, maximum 549.7 ps at SS). The
+gated subtrees of tag pipeline 0 are the late end: the branch to its read
+gate carries two BUFx24 that the tree's long-wire repair added, and the
+capture side of the worst path passes eight delay buffers ahead of the
+``clk_regs`` root. Balancing each gated subtree against its ungated siblings,
+and placing each gate at its sinks' centroid, are open (design review, row
+K15).
 
 Port budgets count from the mean clock arrival at the port registers, so a
 port register far from that mean loses the difference. After the tree a
@@ -1702,8 +1722,10 @@ rest. The macro figures rest on the
 typical-only SRAM views and are estimates.
 
 Sign-off measured 2.26% (VDD) and 2.30% (VSS) in run F2, and 2.27% and
-2.36% at 62.9 mW in run F3 on the 1.4:1 die, whose worst VSS point lies at
-the north edge above the tag row. That leaves less margin than we want for
-the cells an ECO adds, so the next pass strengthens the grid (strap widths
-and pitch, and the via arrays where M8 and M9 cross) and leaves the load and
-the bump pitch as they are.
+2.36% at 62.9 mW in run F3 on the 1.4:1 die, whose worst VSS point lay at
+the north edge above the tag row, where the M8 straps then stopped 10 um
+short of the core's top edge. With the upper M8 straps counted down from
+that edge, and the load and the bump pitch as they were, run F5 measured
+2.28% (VDD, 16.0 mV) and 2.27% (VSS, 15.9 mV) at 62.99 mW, with the cells
+of both ECO rounds in place. The strap widths, pitch and via arrays were
+not changed.
