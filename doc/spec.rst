@@ -1226,7 +1226,7 @@ and backs meet backs at 4 um (two halos) under a soft placement blockage.
 
 The floorplan fails if the tag row and the training pair, the dead-block row
 and the training pair, or the tag row and the dead-block row leave less than
-10 um between them. On the 1.4:1 die of run F3 the macros stand at:
+10 um between them. On the 1.4:1 die of runs F3 to F5 the macros stand at:
 
 .. list-table::
    :header-rows: 1
