@@ -81,8 +81,8 @@ and the F5 record:
 - setup at SS is +13.8 ps at sign-off, less than the +20 ps that the ECO
   keeps on its own extraction. The worst path is the tag compare of tag
   pipeline 0, launched from its gated read-clock subtree, which arrives
-  111 ps after the capture clock at SS; balancing gated subtrees at the
-  tree stage is the next step
+  111 ps after the capture clock at SS on global-route estimates; balancing
+  gated subtrees at the tree stage is the next step
 - setup repair at global route works on optimistic parasitics for the nets
   that slew repair has just changed, and leaves the stage at -90.3 ps on its
   own estimates; the ECO closes it after routing
@@ -94,8 +94,8 @@ and the F5 record:
   not looked into
 - what sign-off's own notes leave out: paths and power through the macros
   are estimates on typical-only views, the drc deck sampled 112 of 560
-  windows, LVS extracted no device, and 16 of 39,750 equivalence points rest
-  on random simulation
+  windows, LVS extracted no device, and the rtl check rests 16 of 39,750
+  compare points on random simulation rather than a proof
 
 ## Building
 
