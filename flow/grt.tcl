@@ -49,11 +49,31 @@ if {[catch {global_route -end_incremental -congestion_report_file $reports/5_con
   puts "check: FAIL global route after repair left overflow: $message"
   exit 1
 }
+
+# Setup repair judges the nets that slew repair has just changed on the incremental route's
+# parasitics, which stay optimistic until they are estimated again. Replayed on run F5's tree
+# database, the worst path read +13.2 ps at the end of the repair and -90.3 ps once estimated again;
+# one more round of setup repair on the new estimates left +8.3 ps, which held when estimated once
+# more (design review, row K14). Setup repair therefore repeats on fresh estimates while the worst
+# setup slack is negative, three rounds at most.
+estimate_parasitics -global_routing
+set setup_rounds 0
+while {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0.0 && $setup_rounds < 3} {
+  incr setup_rounds
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 70
+  detailed_placement
+  if {[catch {global_route -end_incremental -congestion_report_file $reports/5_congestion_repaired.rpt} message]} {
+    puts "check: FAIL global route after setup round $setup_rounds left overflow: $message"
+    exit 1
+  }
+  estimate_parasitics -global_routing
+}
+lappend figures grt_setup_rounds $setup_rounds
 if {[catch {check_placement -verbose} message]} {
   puts "check: FAIL placement is not legal after repair: $message"
   exit 1
 }
-estimate_parasitics -global_routing
 set figures [concat $figures [pfe_slack_figures grt]]
 lassign [pfe_port_skew] count port_mean port_worst
 lappend figures grt_port_skew_ps [format %.1f $port_worst]
