@@ -528,11 +528,13 @@ runs record.
        incremental route, and -90.3 ps once the parasitics were estimated
        again from the global route.
      - minor
-     - Open at global route. The ECO closed the path on the extraction of
-       the routed layout (-78.0 ps before its first round, +10.8 ps before
-       its second, +13.8 ps at sign-off). A repair that estimates the
-       parasitics again and repeats until its figure holds is the next
-       step.
+     - In run F5 the ECO closed the path on the extraction of the routed
+       layout (-78.0 ps before its first round, +10.8 ps before its second,
+       +13.8 ps at sign-off). Since commit 9213667, after the release, setup
+       repair at global route repeats on fresh estimates while setup is
+       negative, three rounds at most. The stage run alone on F5's tree
+       database then ended at +8.3 ps after one more round (11 cells
+       resized, 68 s). No whole pass has run with it yet.
      - the global-route stage's figures against its repair's own
    * - K15
      - The worst setup path launches from the gated ``rd_clk`` subtree of tag

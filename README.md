@@ -83,9 +83,12 @@ and the F5 record:
   pipeline 0, launched from its gated read-clock subtree, which arrives
   111 ps after the capture clock at SS on global-route estimates; balancing
   gated subtrees at the tree stage is the next step
-- setup repair at global route works on optimistic parasitics for the nets
-  that slew repair has just changed, and leaves the stage at -90.3 ps on its
-  own estimates; the ECO closes it after routing
+- setup repair at global route worked on optimistic parasitics for the nets
+  that slew repair had just changed, and left F5's stage at -90.3 ps on its
+  own estimates; the ECO closed it after routing. Since commit 9213667, after
+  the release, the stage repeats setup repair on fresh estimates, which on
+  F5's tree database ended at +8.3 ps; no whole pass has run with it yet, so
+  the flow at the head of main differs from release 1.0 in this stage
 - the ECO's retry on a router stop (DRT-1231) has not run on a real stop,
   since neither F5 round stopped
 - the scan stitch builds scan-enable nets of 60 to 90 loads, which the ECO
