@@ -1619,7 +1619,9 @@ repaired after the tree on placement estimates with 8 ps of margin, and
 after routing on extracted parasitics, where the clock is known, in two ECO
 rounds: the first with 4 ps of margin, the second, on an extraction of the
 first one's route, with 6 ps wherever hold is under +2 ps. Global route
-repairs only setup, slew and capacitance.
+repairs only setup, slew and capacitance, and since release 1.0 it repeats
+setup repair on parasitics estimated again from the finished incremental
+route while setup is negative (design review, row K14).
 
 The tree builder hangs a few registers on nets that also drive clock
 buffers, whose wires span tens of um. After the tree such a register moves
