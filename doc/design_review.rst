@@ -721,3 +721,91 @@ locked bench cannot be given the test that would kill them:
   retry-slot gate of the tag arbiter: when a retry from a slot fails again,
   the slot keeps its old wait reason and miss-queue entry. The bench has no
   case where a retried demand fails again with a different reason or entry.
+
+Release 1.1 second pass plan
+----------------------------
+
+Run F6 left two items open: the clock slew on nine leaf nets of tag pipeline
+0 with the routed clock's skew (K16), and power at 60.00 mW against 58.0 mW.
+The power plan is written from F6's own power report, read register by
+register: sign-off's ``power/instances.tsv`` for each ungated ``clk`` flop
+with the toggle rate of its output from sign-off's activity, summed over the
+bits of each register. The registers below draw 2.62 mW of the 5.25 mW of
+the ungated flops, and each holds its value in most cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 10 46
+
+   * - registers in run F6
+     - flops
+     - mW
+     - load condition, and the gate's enable
+   * - data-bank command queue, ``store``
+     - 448
+     - 0.50
+     - a push to the place; one gate a place (16), enable a push offered by
+       the bank at that place, bypassed or not
+   * - registers block, event counters
+     - 384
+     - 0.45
+     - an event, a carry or the clear; two gates a counter (24), the low
+       four bits on an event, the upper 28 on a carry out of the low four,
+       both on the reset and the clear
+   * - tag pipelines, C2 to C5 registers
+     - 758
+     - 1.03
+     - a valid stage before; the C2 registers behind a new gate on
+       ``c1_valid``, the C3 registers behind the data gate on
+       ``c2_valid``, the C4 registers behind the C4 gate on ``c3_valid``,
+       the C5 registers behind the C5 gate on ``c4_valid``
+   * - dead-block sampler queue and stages
+     - 257
+     - 0.30
+     - a sample taken, admitted or moved; five gates
+   * - region trainer requester counters
+     - 128
+     - 0.15
+     - an issue or first use of the requester, or the clear; one gate a
+       requester (16), without the stall in the enable
+   * - region trigger walk and line
+     - 71
+     - 0.08
+     - the LEVEL, BUDGET and WALK states; two gates
+   * - dead-block counter queue
+     - 56
+     - 0.06
+     - an update from the sampler; one gate
+   * - memory-issue outstanding counts
+     - 48
+     - 0.06
+     - an issue, a fill or the reset; one gate
+
+Every register keeps its own load condition behind the gate, and every gate
+is the clock-gate wrapper with ``scan_en`` as its test enable. The C4
+registers of the tag pipelines had no load condition: they load every cycle
+and are read only under ``c4_valid``, and C3 holds still while it is empty,
+so they hold the same value whether the gate is open or not. The memory
+issue's address registers (60 flops, 0.07 mW) stay ungated, since their load
+condition comes from the memory port's ready late in the cycle; so do the
+feedthrough (0.60 mW, loading every other cycle) and the tag pipelines' C1
+registers, whose load condition is the tag port's grant.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 35 20
+
+   * - #
+     - change
+     - basis
+     - judged by
+   * - P7
+     - The clock gates of the table above: 67 gates over 2,150 registers.
+     - 2.62 mW in flops that hold, and the leaf buffers that clock them.
+     - the locked bench, coverage, equivalence and mutants; power at TT
+   * - P8
+     - Each leaf buffer of the tree moves to the centre of its registers
+       before the tree is legalized (K16, trial T12).
+     - 155 of 1,320 leaf buffers more than 10 um from their registers on
+       F6's tree, 3 after the move.
+     - clock slew at TT, the routed clock's skew at SS

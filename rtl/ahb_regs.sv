@@ -393,19 +393,56 @@ module ahb_regs (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count_add_q <= 24'd0;
-      for (int n = 0; n < COUNTERS; n++) begin
-        counter[n] <= 32'd0;
-      end
     end else begin
       count_add_q <= count_add;
-      for (int n = 0; n < COUNTERS; n++) begin
-        if (clear_pulse) begin
-          counter[n] <= {30'd0, count_add_q[2*n +: 2]};
-        end else begin
-          counter[n] <= counter_step(counter[n], count_add_q[2*n +: 2]);
-        end
+    end
+  end
+
+  // Each counter's low four bits change only on an event of its own, and its upper 28 bits only on a
+  // carry out of the low four; both change on the reset and the clear. Each part is behind a gate
+  // that opens on those conditions.
+  for (genvar n = 0; n < COUNTERS; n++) begin : g_counter
+    logic [31:0] next;
+    logic [2:0]  low_sum;
+    logic        low_clk;
+    logic        high_clk;
+    logic [3:0]  low_q;
+    logic [27:0] high_q;
+
+    assign next = clear_pulse ? {30'd0, count_add_q[2*n +: 2]} : counter_step(counter[n], count_add_q[2*n +: 2]);
+    assign low_sum = {1'b0, counter[n][1:0]} + {1'b0, count_add_q[2*n +: 2]};
+
+    clock_gate u_low_gate (
+      .clk         (clk),
+      .enable      (~rst_n | clear_pulse | (count_add_q[2*n +: 2] != 2'd0)),
+      .test_enable (scan_en),
+      .gated_clk   (low_clk)
+    );
+
+    clock_gate u_high_gate (
+      .clk         (clk),
+      .enable      (~rst_n | clear_pulse | (low_sum[2] & counter[n][2] & counter[n][3])),
+      .test_enable (scan_en),
+      .gated_clk   (high_clk)
+    );
+
+    always_ff @(posedge low_clk) begin
+      if (!rst_n) begin
+        low_q <= 4'd0;
+      end else begin
+        low_q <= next[3:0];
       end
     end
+
+    always_ff @(posedge high_clk) begin
+      if (!rst_n) begin
+        high_q <= 28'd0;
+      end else begin
+        high_q <= next[31:4];
+      end
+    end
+
+    assign counter[n] = {high_q, low_q};
   end
 
   // ERROR LOG

@@ -4,6 +4,7 @@ module bank_buffers
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
   input  logic [2:0]                    cfg_bank_cap,
 
   // MISS-QUEUE STATE
@@ -36,7 +37,17 @@ module bank_buffers
   logic [MQ_W-1:0]              next_entry;          // round-robin start within a bank
 
   // OUTSTANDING FILLS PER BANK
-  always_ff @(posedge clk) begin
+  // The counts change only on an issue, a fill or the reset, behind a gate that opens on those.
+  logic count_clk;
+
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (issue_valid | fill_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
     if (!rst_n) begin
       outstanding <= '0;
     end else begin

@@ -4,6 +4,7 @@ module db_command
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
 
   // COMMANDS FROM THE TAG PIPES (C4) AND STALE FILLS
   input  logic [1:0]               push_valid,
@@ -141,11 +142,28 @@ module db_command
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 2; b++) begin
-      if (stored_push[b]) begin
-        store[b][write_ptr[b]] <= incoming[b];
+  // Each place of a FIFO loads only when a command is pushed to it, behind one gate per place. The
+  // gate opens on a push offered to the place, bypassed or not, so that its enable does not wait for
+  // the port's ready; the place keeps its own load condition.
+  for (genvar b = 0; b < 2; b++) begin : g_fifo
+    for (genvar e = 0; e < DEPTH; e++) begin : g_place
+      logic [CMD_W-1:0] place_q;
+      logic             place_clk;
+
+      clock_gate u_place_gate (
+        .clk         (clk),
+        .enable      (push_valid[b] & (write_ptr[b] == PTR_W'(e))),
+        .test_enable (scan_en),
+        .gated_clk   (place_clk)
+      );
+
+      always_ff @(posedge place_clk) begin
+        if (stored_push[b] && write_ptr[b] == PTR_W'(e)) begin
+          place_q <= incoming[b];
+        end
       end
+
+      assign store[b][e] = place_q;
     end
   end
 

@@ -112,7 +112,17 @@ module dbp_counters (
   assign issue_read = update_read & ~read_pred;
   assign pop = issue_read;
 
-  always_ff @(posedge clk) begin
+  // The queue loads only on an update from the sampler, behind a gate that opens on it.
+  logic queue_clk;
+
+  clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (upd_valid),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
     if (push) begin
       queue_entry_q[queue_tail_q] <= {upd_sig, upd_dead};
     end

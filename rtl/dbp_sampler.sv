@@ -98,7 +98,23 @@ module dbp_sampler (
   assign take1 = sampled[1] & (queue_free > {2'b00, take0});
   assign head = sample_t'(queue_entry_q[queue_head_q]);
 
-  always_ff @(posedge clk) begin
+  // The queue, the pipeline's sample registers and the counter update load only when a sample moves,
+  // behind gates that open on their load conditions or a superset of them; each register keeps its
+  // own condition.
+  logic queue_clk;
+  logic read_clk;
+  logic data_clk;
+  logic compare_clk;
+  logic assemble_clk;
+
+  clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (|sampled),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
     if (take0) begin
       queue_entry_q[queue_tail_q] <= sample0;
     end
@@ -191,13 +207,41 @@ module dbp_sampler (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The read stage's gate opens while the queue holds a sample, ahead of the admission's compare.
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (queue_count_q != 3'd0),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (read_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  clock_gate u_compare_gate (
+    .clk         (clk),
+    .enable      (data_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (compare_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (admit) begin
       read_sample_q <= head;
     end
+  end
+
+  always_ff @(posedge data_clk) begin
     if (read_valid_q) begin
       data_sample_q <= read_sample_q;
     end
+  end
+
+  always_ff @(posedge compare_clk) begin
     if (data_valid_q) begin
       compare_sample_q <= data_sample_q;
     end
@@ -268,7 +312,14 @@ module dbp_sampler (
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_assemble_gate (
+    .clk         (clk),
+    .enable      (compare_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (assemble_clk)
+  );
+
+  always_ff @(posedge assemble_clk) begin
     if (compare_valid_q) begin
       assemble_sample_q <= compare_sample_q;
       assemble_target_q <= target_onehot;
@@ -286,7 +337,7 @@ module dbp_sampler (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge assemble_clk) begin
     if (compare_valid_q) begin
       upd_sig <= target_sig;
       upd_dead <= ~hit;

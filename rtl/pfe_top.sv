@@ -710,6 +710,7 @@ module pfe_top
   bank_buffers u_bank_buffers (
     .clk              (clk),
     .rst_n            (clk_rst_n),
+    .scan_en          (scan_en),
     .cfg_bank_cap     (cfg_bank_cap),
     .prefetch_waiting (prefetch_waiting),
     .entry_dram_bank  (entry_dram_bank),
@@ -782,6 +783,7 @@ module pfe_top
   db_command u_db_command (
     .clk               (clk),
     .rst_n             (clk_rst_n),
+    .scan_en           (scan_en),
     .push_valid        (cmd_valid),
     .push_op           (cmd_op),
     .push_set          (cmd_set),

@@ -371,7 +371,19 @@ module region_train #(
     assign add_useful = do_event & stage_event_q.first_use & (stage_event_q.requester == r);
     assign counters = bump_counters(requester_issued_q[r], requester_useful_q[r], add_issued, add_useful);
 
-    always_ff @(posedge clk) begin
+    // A requester's counters change only on its own issue or first use, or on the clear, behind a gate
+    // whose enable leaves out the stall.
+    logic counter_clk;
+
+    clock_gate u_requester_gate (
+      .clk         (clk),
+      .enable      (clear | (issue_valid_q & (issue_requester_q == r))
+                    | (stage_valid_q & stage_event_q.first_use & (stage_event_q.requester == r))),
+      .test_enable (scan_en),
+      .gated_clk   (counter_clk)
+    );
+
+    always_ff @(posedge counter_clk) begin
       if (clear) begin
         requester_issued_q[r] <= 4'd0;
         requester_useful_q[r] <= 4'd0;

@@ -200,7 +200,26 @@ module region_trigger (
   assign step = (state_q == WALK) & (~pf_valid_q | pf_ready);
   assign last = ((mask_q & ~lowest) == 32'd0) | (budget_q == 5'd1);
 
-  always_ff @(posedge clk) begin
+  // The walk's registers change only in the LEVEL, BUDGET and WALK states, and the prefetch line only
+  // on a step of the walk, behind gates that open in those states.
+  logic walk_clk;
+  logic line_clk;
+
+  clock_gate u_walk_gate (
+    .clk         (clk),
+    .enable      ((state_q == LEVEL) | (state_q == BUDGET) | (state_q == WALK)),
+    .test_enable (scan_en),
+    .gated_clk   (walk_clk)
+  );
+
+  clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (state_q == WALK),
+    .test_enable (scan_en),
+    .gated_clk   (line_clk)
+  );
+
+  always_ff @(posedge walk_clk) begin
     if (state_q == LEVEL) begin
       mask_q <= rotated;
     end else if (state_q == BUDGET) begin
@@ -267,7 +286,7 @@ module region_trigger (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge line_clk) begin
     if (step) begin
       pf_line_q <= {line_q[29:5], base_q + encode(lowest)};
       pf_requester_q <= requester_q;

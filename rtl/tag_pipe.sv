@@ -195,6 +195,7 @@ module tag_pipe
   logic                     c5_first_use;
   logic                     c5_victim_dirty;
 
+  logic                c2_clk;
   logic                rd_clk;
   logic                c4_clk;
   logic                c5_clk;
@@ -290,7 +291,16 @@ module tag_pipe
   assign match_line = c1_op.line;
 
   // C2: SRAM READ
-  always_ff @(posedge clk) begin
+  // The C2 and C3 registers load only behind a valid stage, so each stage's gate opens on the valid
+  // of the stage before it; the registers keep their load conditions.
+  clock_gate u_c2_gate (
+    .clk         (clk),
+    .enable      (c1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (c2_clk)
+  );
+
+  always_ff @(posedge c2_clk) begin
     if (c1_valid) begin
       c2_op <= c1_op;
       c2_match.line_hit <= match_line_hit;
@@ -312,7 +322,7 @@ module tag_pipe
     c3_data <= sram_rdata;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge rd_clk) begin
     if (c2_valid) begin
       c3_op <= c2_op;
       c3_match <= c2_match;
@@ -431,11 +441,11 @@ module tag_pipe
   logic                     c4_first_live;
   logic                     c4_first_pending;
 
-  // These load every cycle, like the victim choice. Everything read from them at C4 is qualified
-  // by c4_valid, and C3 holds still while it is empty, so c3_valid only has to reach the stage
-  // valid, the prediction pop and the data clock gate. As an enable of some 150 flops it was late
-  // into the tag-port interlock.
-  always_ff @(posedge clk) begin
+  // These have no load condition: everything read from them at C4 is qualified by c4_valid, and
+  // C3 holds still while it is empty, so c3_valid only has to reach the stage valid, the prediction
+  // pop and the C4 clock gate. As the select of some 150 flops' multiplexers it was late into the
+  // tag-port interlock; as the gate's enable it has one load.
+  always_ff @(posedge c4_clk) begin
     c4_op <= c3_op;
     c4_op.pred_dead <= c3_pred_dead;
     c4_op.pred_known <= c3_pred_known;
@@ -653,7 +663,7 @@ module tag_pipe
 
   // C5: NEW SET CONTENTS
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge c5_clk) begin
     if (c4_valid) begin
       c5_op <= c4_op;
       c5_op.entry <= c4_entry;
