@@ -118,8 +118,50 @@ pfe_read_sdc $::env(PFE_SDC)
 # are later than the mean by more than half its own delay, latest branch first. The tree is
 # legalized first: trimmed on unlegalized buffers, the tag pipeline 1 branches of a trial moved
 # from the mean to 40 ps after it once legalized.
+#
+# LEAF BUFFERS AT THEIR REGISTERS
+# The builder leaves a leaf buffer at its own branch point, and in run F6 nine leaf nets of tag
+# pipeline 0 had their buffer 23 to 33 um from their registers and broke the clock slew limit
+# (design review, K16). Each buffer that drives only registers or macros moves to their centre before
+# legalization; on F6's placement, 3 of 1,320 leaf buffers then stood more than 10 um from it,
+# against 155.
+set leaf_targets [dict create]
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  set xs 0
+  set ys 0
+  set count 0
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[string match BUF* [$master getName]] || [string match ICG* [$master getName]] || [$master isBlock]} {
+      set leaf 0
+      break
+    }
+    set box [[$iterm getInst] getBBox]
+    incr xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    incr count
+  }
+  if {!$leaf || !$count} continue
+  set x [expr {$xs / $count - [[$inst getMaster] getWidth] / 2}]
+  set y [expr {$ys / $count - [[$inst getMaster] getHeight] / 2}]
+  $inst setLocation $x $y
+  dict set leaf_targets $inst [list $x $y]
+}
+puts "clock leaves: [dict size $leaf_targets] leaf buffers moved to their registers' centre"
 set_placement_padding -global -left 1 -right 1
 detailed_placement
+set far 0
+dict for {inst target} $leaf_targets {
+  lassign [$inst getLocation] x y
+  if {abs($x - [lindex $target 0]) + abs($y - [lindex $target 1]) > 10 * $dbu} {
+    incr far
+  }
+}
+puts "clock leaves: $far leaf buffers more than 10 um from their registers' centre after legalization"
 set half [expr {[get_property [get_clocks clk] period] / 2.0}]
 set trimmed 0
 for {set pass 0} {$pass < 40} {incr pass} {
