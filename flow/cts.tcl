@@ -462,7 +462,10 @@ estimate_parasitics -placement
 # register read 66.6 ps of clock slew at sign-off (limit 60 ps at TT). Each such register moves to
 # the leaf net of the same gate whose driver is nearest to it, if that is within 15 um, which also
 # clocks it at the depth of its siblings. Leaf nets here drive registers alone: no buffer, clock gate or macro. The test
-# clock is left alone: its limit is far away.
+# clock is left alone: its limit is far away. A register with no leaf that near gets a BUFx4 pad in
+# front of its clock pin instead: one level above the leaves, the two such BIST registers of the
+# tree stage on release 1.1's second RTL were the earliest of the clock, 289.0 and 294.2 ps at SS
+# against 304.9 ps for the next, which set the skew at 62.0 ps.
 proc clock_buffer {inst} {
   expr {[string match BUF* [[$inst getMaster] getName]] || [string match INV* [[$inst getMaster] getName]]}
 }
@@ -492,6 +495,7 @@ foreach net [$block getNets] {
   }
 }
 set trunk_moved 0
+set trunk_padded 0
 foreach iterm $trunk_sinks {
   set source [pfe_clock_source [$iterm getNet]]
   if {![dict exists $leaves $source]} {
@@ -509,8 +513,20 @@ foreach iterm $trunk_sinks {
     }
   }
   if {$best_distance > 15 * $dbu} {
-    puts [format "clock: %s stays on trunk net %s, the nearest leaf driver is %.1f um away" \
-      [[$iterm getInst] getName] [[$iterm getNet] getName] [expr {double($best_distance) / $dbu}]]
+    set inst [$iterm getInst]
+    set net [$iterm getNet]
+    set pad [odb::dbInst_create $block $pad_master "[$inst getName]_clock_pad"]
+    $pad setLocation {*}[$inst getLocation]
+    $pad setPlacementStatus PLACED
+    set padded_net [odb::dbNet_create $block "[$inst getName]_clock_pad"]
+    $padded_net setSigType CLOCK
+    $iterm disconnect
+    [$pad findITerm A] connect $net
+    [$pad findITerm Y] connect $padded_net
+    $iterm connect $padded_net
+    puts [format "clock: %s stays on trunk net %s behind a pad, the nearest leaf driver is %.1f um away" \
+      [$inst getName] [$net getName] [expr {double($best_distance) / $dbu}]]
+    incr trunk_padded
     continue
   }
   puts [format "clock: %s moves from trunk net %s to leaf net %s, driver %.1f um away" \
@@ -557,5 +573,5 @@ report_checks -path_delay min -group_path_count 20 -format end > $reports/cts_ho
 report_checks -path_delay max -group_path_count 20 -format end > $reports/cts_setup.txt
 report_checks -path_delay min -fields {slew cap} -digits 1 >> $reports/cts_hold.txt
 pfe_figures cts [concat [pfe_slack_figures cts] [pfe_cell_figures] \
-  [list cts_gate_copies $gate_copies cts_delay_buffers_trimmed $trimmed cts_gate_pads $padded cts_trunk_sinks_moved $trunk_moved cts_seconds [expr {[clock seconds] - $stage_start}]]]
+  [list cts_gate_copies $gate_copies cts_delay_buffers_trimmed $trimmed cts_gate_pads $padded cts_trunk_sinks_moved $trunk_moved cts_trunk_sinks_padded $trunk_padded cts_seconds [expr {[clock seconds] - $stage_start}]]]
 pfe_write_db 4_cts.odb
