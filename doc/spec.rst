@@ -1170,7 +1170,11 @@ prediction-known bit, which earlier runs left alive, are caught by
 ``test=prediction``. The clock gates of release 1.1 moved the draw, and on
 its RTL (run F6) the bench catches 28 of 30 and 19 of 20 in control logic.
 Two of the survivors are new and are listed in the design review (release
-1.1 outcome), since the locked bench has no test for them. The old survivor
+1.1 outcome), since the locked bench has no test for them. The further
+clock gates of commit a76778f moved the draw again: on that RTL
+(``--only lock,design,bench,mutants,coverage``) the bench catches 29 of 30
+and 19 of 20 in control logic. The survivors are the ``train_table``
+mutant of the release 1.1 outcome, drawn again, and the old survivor, which
 cannot be told from the design at the ports:
 
 - ``bist_check_q`` inverted in the wrapper of counter table 2. Its
@@ -1184,7 +1188,12 @@ cannot be told from the design at the ports:
 
 Line and branch coverage of all runs together on commit 049ea3d is 98.4%
 (1,805 of 1,835 lines) and 97.3% (729 of 749 branches), with no exclusion,
-and on the RTL of run F6 98.4% and 96.4%.
+on the RTL of run F6 98.4% and 96.4%, and on commit a76778f 98.4% (1,822 of
+1,852) and 95.5% (728 of 762). Seven of the branches left on a76778f cannot
+be reached by construction: the ``else`` arm of a load condition in the
+tag pipelines and the dead-block sampler that is also the enable of the
+register's clock gate, so that the register only sees a clock edge when the
+condition holds.
 What is left is mostly ``CLK_UP`` read while clk is down, the TAP's Pause-IR
 and Exit2-IR states, a stop of MBIST during its drain, the first-fail capture
 of a faulty macro, and the ``test_mode`` bypass of the reset synchronizer.
