@@ -298,7 +298,10 @@ if {$setup >= $setup_margin && $hold_free >= $hold_trigger && $slews == 0 && $po
   # as it writes them (OpenROAD's log file is written late, so run F4's retry found no pin name in
   # it). Each cell named moves to the nearest place with two free sites on each side, every other
   # cell locked, the fill is laid again, the nets of the cell and of its row neighbours within 2 um
-  # lose their wires, and the route runs again, twice at most. A stop that names no pin fails.
+  # lose their wires, and the route runs again, four times at most. A stop that names no pin fails.
+  # In run F7's first round the router stopped twice, on three pins and then on one other, each time
+  # in its second or third iteration, and each retry routes the whole block again (about 25 minutes
+  # there): two retries left no room for a third stop.
   proc move_stuck {insts} {
     set block [ord::get_db_block]
     remove_fillers
@@ -340,7 +343,7 @@ if {$setup >= $setup_margin && $hold_free >= $hold_trigger && $slews == 0 && $po
         lappend stuck $inst
       }
     }
-    if {$retries == 2 || ![llength $stuck]} {
+    if {$retries == 4 || ![llength $stuck]} {
       puts "check: FAIL the ECO's detailed route stopped: $message"
       exit 1
     }
