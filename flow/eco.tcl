@@ -299,9 +299,10 @@ if {$setup >= $setup_margin && $hold_free >= $hold_trigger && $slews == 0 && $po
   # it). Each cell named moves to the nearest place with two free sites on each side, every other
   # cell locked, the fill is laid again, the nets of the cell and of its row neighbours within 2 um
   # lose their wires, and the route runs again, four times at most. A stop that names no pin fails.
-  # In run F7's first round the router stopped twice, on three pins and then on one other, each time
-  # in its second or third iteration, and each retry routes the whole block again (about 25 minutes
-  # there): two retries left no room for a third stop.
+  # In run F7's first round the router stopped three times, on three pins, then one, then one more,
+  # each time in its second or third iteration, and the round failed at the third stop; each retry
+  # routes the whole block again (about 25 minutes there). The move left four of the five cells
+  # where they were.
   proc move_stuck {insts} {
     set block [ord::get_db_block]
     remove_fillers

@@ -413,3 +413,14 @@ stages of the sixth pass, the release 1.1 candidate.
      - 70,829
      - 10,547.4
      - `sixth pass <2026-12-21-sixth-pass.rst>`_
+   * - F7 ECO, first round
+     - d254634
+     - fresh clone to the route, then the first ECO round: stopped on DRT-1231 three times, no sign-off
+     - +26.7 (ECO estimate)
+     - 0
+     - +4.0 (FF, ECO estimate)
+     -
+     - route 0 router violations; ECO route stopped
+     - 70,408 (route)
+     - 10,542.5 (route)
+     - `seventh pass <2026-12-22-seventh-pass.rst>`_
