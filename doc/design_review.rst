@@ -809,3 +809,12 @@ registers, whose load condition is the tag port's grant.
      - 155 of 1,320 leaf buffers more than 10 um from their registers on
        F6's tree, 3 after the move.
      - clock slew at TT, the routed clock's skew at SS
+
+Run F7 built P7 and P8 from a fresh clone of d254634 (runs record, seventh
+pass). After the tree the skew at SS was 46.1 ps, no leaf buffer stood more
+than 10 um from its registers, and on the route's extraction the skew was
+67.7 ps (111.7 ps in F6). The first ECO round's router then stopped three
+times on DRT-1231 (K13: the retry ran for the first time, moved one of the
+five cells and failed at its bound), so no sign-off, power figure or check
+of clock slew exists yet for P7 and P8.
+

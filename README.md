@@ -29,6 +29,8 @@ leaf nets in tag pipeline 0, and the power goal of 58.0 mW (60.00 mW, from
 
 ## Targets
 
+The head of main is newer than F6: 67 more clock gates in the RTL (a76778f), leaf buffers placed at their registers and pads on registers left on trunk nets (74d6b2a, d254634), and a higher ECO retry bound (d81b712). Its run F7 reached a tree skew of 46.1 ps and a routed skew of 67.7 ps at SS, then stopped in the first ECO round on DRT-1231 and ran no sign-off (runs/2026-12-22-seventh-pass.rst). The head has no signed-off layout and no power figure; the table below stays F6's.
+
 The measured column is run F6's: its layout was built from commit 69a7c41,
 and the sign-off that lists its two misses as pending ran at commit
 b07f672, which changes only the pending list and the recorded figures.
