@@ -291,41 +291,17 @@ if {$setup >= $setup_margin && $hold_free >= $hold_trigger && $slews == 0 && $po
   pfe_fill
 
   # DETAILED ROUTE
-  # A pin that the router finds without an access point stops it (DRT-1231). In run F4 this came
-  # in the router's third iteration, on a pin of a cell that the repair had not touched, and it
-  # came again on the same pin after every net within 3 um of each changed cell had lost its wires:
-  # freeing the wires does not help, the cell has to move. The router's own messages are captured
-  # as it writes them (OpenROAD's log file is written late, so run F4's retry found no pin name in
-  # it). Each cell named moves to the nearest place with two free sites on each side, every other
-  # cell locked, the fill is laid again, the nets of the cell and of its row neighbours within 2 um
-  # lose their wires, and the route runs again, four times at most. A stop that names no pin fails.
-  # In run F7's first round the router stopped three times, on three pins, then one, then one more,
-  # each time in its second or third iteration, and the round failed at the third stop; each retry
-  # routes the whole block again (about 25 minutes there). The move left four of the five cells
-  # where they were.
-  proc move_stuck {insts} {
-    set block [ord::get_db_block]
-    remove_fillers
-    set locked {}
-    foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $insts} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    }
-    foreach inst $insts {
-      set_placement_padding -instances [sta::find_instance [$inst getName]] -left 2 -right 2
-    }
-    detailed_placement
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
-    }
-    foreach inst $insts {
-      set_placement_padding -instances [sta::find_instance [$inst getName]] -left 1 -right 1
-    }
-    pfe_fill
-  }
-
+  # A pin that the router finds without an access point stops it (DRT-1231). It came in the ECO
+  # rounds of runs F2, F4 and F7, never in the route stage, which routes from the global route's
+  # guides with no wires in place. Freeing the wires near the pin named did not help: in run F4
+  # the stop came again on the same pin after every net within 3 um of each changed cell had lost
+  # its wires, and in run F7 a retry that moved the cells named and freed the nets within 2 um
+  # stopped again on other scan-flop pins of the tag pipelines, three stops in all, each retry
+  # routing the whole block again (about 25 minutes). So on a stop every signal and clock net
+  # loses its wires and keeps its guides, and the router runs once more as the route stage does;
+  # 'signoff help closing' reports that such a reroute kept slack within 7 ps. A second stop fails
+  # the round, and so does a stop whose text names no pin. The router's own messages are captured
+  # as it writes them (OpenROAD's log file is written late).
   set retries 0
   while 1 {
     utl::teeStringBegin
@@ -334,28 +310,22 @@ if {$setup >= $setup_margin && $hold_free >= $hold_trigger && $slews == 0 && $po
     if {!$failed} {
       break
     }
-    set stuck {}
-    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
-      set inst [$block findInst [file dirname $pin]]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ {}} [file dirname $pin]]]
-      }
-      if {$inst ne "NULL" && $inst ni $stuck} {
-        lappend stuck $inst
-      }
-    }
-    if {$retries == 4 || ![llength $stuck]} {
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+    if {$retries == 1 || ![llength $pins]} {
       puts "check: FAIL the ECO's detailed route stopped: $message"
       exit 1
     }
     incr retries
-    set places [lmap inst $stuck {$inst getLocation}]
-    move_stuck $stuck
-    foreach inst $stuck place $places {
-      puts "eco: [$inst getName] had a pin without access at $place, moved to [$inst getLocation]"
+    set count 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr count
+      }
     }
-    set count [unroute_around $stuck [expr {2 * $dbu}]]
-    puts "eco: detailed route stopped on [llength $stuck] pins without access, $count nets around them unrouted, attempt [expr {$retries + 1}]"
+    puts "eco: detailed route stopped on [expr {[llength $pins] / 2}] pins without access\
+          ([join [lmap {line pin} $pins {set pin}] {, }]); the wires of all $count routed nets\
+          destroyed, guides kept, attempt [expr {$retries + 1}]"
   }
   lappend figures ${eco_stage}_route_retries $retries
   lappend figures ${eco_stage}_router_violations [pfe_router_violations $reports/${eco_stage}_route_drc.rpt]
