@@ -153,6 +153,12 @@ if {$setup >= $setup_margin && $hold_free >= $hold_trigger && $slews == 0 && $po
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
+  # The global router keeps the same share of each layer's tracks free as in the global-route
+  # stage; the adjustments live in the session, not in the database, and up to run F8 the ECO's
+  # incremental route ran without them, so its guides could use every track of M2 and M3.
+  set_global_routing_layer_adjustment M2 0.45
+  set_global_routing_layer_adjustment M3 0.35
+  set_global_routing_layer_adjustment M4-M7 0.25
   global_route -start_incremental
 
   # Nets that the repair makes or changes have no extraction. Without estimates the resizer takes
@@ -292,16 +298,17 @@ if {$setup >= $setup_margin && $hold_free >= $hold_trigger && $slews == 0 && $po
 
   # DETAILED ROUTE
   # A pin that the router finds without an access point stops it (DRT-1231). It came in the ECO
-  # rounds of runs F2, F4 and F7, never in the route stage, which routes from the global route's
-  # guides with no wires in place. Freeing the wires near the pin named did not help: in run F4
-  # the stop came again on the same pin after every net within 3 um of each changed cell had lost
-  # its wires, and in run F7 a retry that moved the cells named and freed the nets within 2 um
-  # stopped again on other scan-flop pins of the tag pipelines, three stops in all, each retry
-  # routing the whole block again (about 25 minutes). So on a stop every signal and clock net
-  # loses its wires and keeps its guides, and the router runs once more as the route stage does;
-  # 'signoff help closing' reports that such a reroute kept slack within 7 ps. A second stop fails
-  # the round, and so does a stop whose text names no pin. The router's own messages are captured
-  # as it writes them (OpenROAD's log file is written late).
+  # rounds of runs F2, F4 and F7, in the router's second or third iteration, and never in the route
+  # stage, which routes every net from a global route of its own. Freeing the wires near the pin
+  # named did not help: in run F4 the stop came again on the same pin after every net within 3 um
+  # of each changed cell had lost its wires, and in run F7 a retry that moved the cells named and
+  # freed the nets within 2 um stopped again on other scan-flop pins of the tag pipelines, three
+  # stops in all, each retry routing the whole block again (about 25 minutes). So a stop is
+  # answered as the route stage routes: every signal and clock net loses its wires, the global
+  # route runs again in full with the stage's settings, and the detailed router routes the block
+  # from those guides (as long as the route stage, about 70 minutes in run F7). A second stop
+  # fails the round, and so does a stop whose text names no pin. The router's own messages are
+  # captured as it writes them (OpenROAD's log file is written late).
   set retries 0
   while 1 {
     utl::teeStringBegin
@@ -325,7 +332,11 @@ if {$setup >= $setup_margin && $hold_free >= $hold_trigger && $slews == 0 && $po
     }
     puts "eco: detailed route stopped on [expr {[llength $pins] / 2}] pins without access\
           ([join [lmap {line pin} $pins {set pin}] {, }]); the wires of all $count routed nets\
-          destroyed, guides kept, attempt [expr {$retries + 1}]"
+          destroyed, global route again in full, attempt [expr {$retries + 1}]"
+    if {[catch {global_route -congestion_iterations 50 -congestion_report_file $reports/${eco_stage}_congestion_full.rpt} message]} {
+      puts "check: FAIL the ECO's full global route left overflow: $message"
+      exit 1
+    }
   }
   lappend figures ${eco_stage}_route_retries $retries
   lappend figures ${eco_stage}_router_violations [pfe_router_violations $reports/${eco_stage}_route_drc.rpt]
