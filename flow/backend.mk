@@ -52,16 +52,23 @@ $(PFE_BUILD)/5_route.odb: $(PFE_BUILD)/stamps/route
 # only what the repair touched. The second round repairs what the first one's estimates missed. A
 # round with nothing to repair passes its database on as it is.
 $(PFE_BUILD)/stamps/eco: $(PFE_BUILD)/5_route.odb pfe-force
-	$(call pfe_stamp,$(filter-out pfe-force,$^) $(PFE_FLOW)/settings.tcl $(PFE_FLOW)/corners.tcl $(PFE_FLOW)/eco.tcl $(PFE_SDC),PFE_ROUTE_THREADS PFE_ECO_REPAIR)
+	$(call pfe_stamp,$(filter-out pfe-force,$^) $(PFE_FLOW)/settings.tcl $(PFE_FLOW)/corners.tcl $(PFE_FLOW)/eco.tcl $(PFE_FLOW)/eco_route.tcl $(PFE_SDC),PFE_ROUTE_THREADS PFE_ECO_REPAIR)
 
 $(PFE_BUILD)/stamps/eco2: $(PFE_BUILD)/6_eco.odb pfe-force
-	$(call pfe_stamp,$(filter-out pfe-force,$^) $(PFE_FLOW)/settings.tcl $(PFE_FLOW)/corners.tcl $(PFE_FLOW)/eco.tcl $(PFE_SDC),PFE_ROUTE_THREADS PFE_ECO_REPAIR)
+	$(call pfe_stamp,$(filter-out pfe-force,$^) $(PFE_FLOW)/settings.tcl $(PFE_FLOW)/corners.tcl $(PFE_FLOW)/eco.tcl $(PFE_FLOW)/eco_route.tcl $(PFE_SDC),PFE_ROUTE_THREADS PFE_ECO_REPAIR)
 
 define pfe_eco_round
 	PFE_ECO_ROUND=$(1) PFE_ECO_STEP=extract $(OPENROAD) -log $(PFE_LOGS)/6_extract$(2).log $(PFE_FLOW)/eco.tcl > /dev/null \
 	  || { tail -40 $(PFE_LOGS)/6_extract$(2).log; exit 1; }
 	PFE_ECO_ROUND=$(1) PFE_ECO_STEP=repair PFE_BACKEND_THREADS=$(PFE_ROUTE_THREADS) $(OPENROAD) -log $(PFE_LOGS)/6_eco$(2).log \
 	  $(PFE_FLOW)/eco.tcl > /dev/null || { tail -40 $(PFE_LOGS)/6_eco$(2).log; exit 1; }
+	PFE_ECO_ROUND=$(1) PFE_ECO_STEP=route PFE_BACKEND_THREADS=$(PFE_ROUTE_THREADS) $(OPENROAD) -log $(PFE_LOGS)/6_eco$(2)_route.log \
+	  $(PFE_FLOW)/eco.tcl > /dev/null || { test -f $(PFE_BUILD)/reports/eco$(2)_route_stopped.txt \
+	  || { tail -40 $(PFE_LOGS)/6_eco$(2)_route.log; exit 1; }; \
+	  echo "eco: the route step stopped on a pin without access point; the reroute step follows"; \
+	  PFE_ECO_ROUND=$(1) PFE_ECO_STEP=reroute PFE_BACKEND_THREADS=$(PFE_ROUTE_THREADS) $(OPENROAD) \
+	  -log $(PFE_LOGS)/6_eco$(2)_reroute.log $(PFE_FLOW)/eco.tcl > /dev/null \
+	  || { tail -40 $(PFE_LOGS)/6_eco$(2)_reroute.log; exit 1; }; }
 	@cat $(PFE_BUILD)/reports/eco$(2)_figures.txt
 endef
 

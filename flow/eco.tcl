@@ -18,7 +18,43 @@ lassign [lmap key {input output stage hold_margin slew_margin hold_trigger setup
   eco_input eco_output eco_stage hold_margin slew_margin hold_trigger setup_margin
 set spef $build/[file rootname $eco_input].spef
 
-pfe_read_db_corners $eco_input
+# STEPS
+# extract: the routed input's parasitics, in a session of their own. repair: the repair, the
+# legalization, the incremental global route and the fill, written as ${eco_stage}_repaired.odb.
+# route: the detailed route of that database in a fresh session. reroute: after a route step that
+# stopped on a pin without access point, every wire destroyed, the global route run in full and
+# the detailed route again, in a fresh session too. A router that has stopped once in a session
+# does not route again there: in run F8's first round the router, called again in the session
+# where it had stopped, went on from the stop's 1,681 violations through 60 iterations of no work
+# and ended with them.
+set step $::env(PFE_ECO_STEP)
+set repaired ${eco_stage}_repaired.odb
+set stopped $reports/${eco_stage}_route_stopped.txt
+# TIMING AFTER THE ECO
+# Without a repair, the figures rest on the input's extraction; after a route step, on an
+# extraction of the new route. Either way they are close to sign-off's, not equal to them.
+proc eco_after {} {
+  global figures eco_stage reports stage_start
+  set figures [concat $figures [pfe_slack_figures ${eco_stage}_after]]
+  report_checks -path_delay max -group_path_count 20 -format end > $reports/${eco_stage}_setup.txt
+  report_checks -path_delay min -group_path_count 20 -format end > $reports/${eco_stage}_hold.txt
+  lassign [pfe_port_skew] count port_mean port_worst
+  lappend figures ${eco_stage}_port_skew_ps [format %.1f $port_worst]
+  set figures [concat $figures [pfe_cell_figures]]
+  lappend figures ${eco_stage}_seconds [expr {[clock seconds] - $stage_start}]
+  pfe_figures $eco_stage $figures
+}
+
+if {$step in {route reroute}} {
+  if {![file exists $build/$repaired]} {
+    puts "eco: round $round has no repaired database, so nothing to route"
+    exit 0
+  }
+  pfe_read_db_corners $repaired
+} else {
+  file delete $build/$repaired $stopped
+  pfe_read_db_corners $eco_input
+}
 set ::clock_tree_built 1
 pfe_read_sdc $::env(PFE_SDC)
 pfe_set_parasitics
@@ -59,6 +95,11 @@ if {$::env(PFE_ECO_STEP) eq "extract"} {
   write_spef $spef
   exit 0
 }
+if {$step in {route reroute}} {
+  source $::env(PFE_FLOW)/eco_route.tcl
+  exit 0
+}
+
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
@@ -296,61 +337,12 @@ if {$setup >= $setup_margin && $hold_free >= $hold_trigger && $slews == 0 && $po
 
   pfe_fill
 
-  # DETAILED ROUTE
-  # A pin that the router finds without an access point stops it (DRT-1231). It came in the ECO
-  # rounds of runs F2, F4 and F7, in the router's second or third iteration, and never in the route
-  # stage, which routes every net from a global route of its own. Freeing the wires near the pin
-  # named did not help: in run F4 the stop came again on the same pin after every net within 3 um
-  # of each changed cell had lost its wires, and in run F7 a retry that moved the cells named and
-  # freed the nets within 2 um stopped again on other scan-flop pins of the tag pipelines, three
-  # stops in all, each retry routing the whole block again (about 25 minutes). So a stop is
-  # answered as the route stage routes: every signal and clock net loses its wires, the global
-  # route runs again in full with the stage's settings, and the detailed router routes the block
-  # from those guides (as long as the route stage, about 70 minutes in run F7). A second stop
-  # fails the round, and so does a stop whose text names no pin. The router's own messages are
-  # captured as it writes them (OpenROAD's log file is written late).
-  set retries 0
-  while 1 {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $reports/${eco_stage}_route_drc.rpt -verbose 1} message]
-    set text [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-    if {$retries == 1 || ![llength $pins]} {
-      puts "check: FAIL the ECO's detailed route stopped: $message"
-      exit 1
-    }
-    incr retries
-    set count 0
-    foreach net [$block getNets] {
-      if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr count
-      }
-    }
-    puts "eco: detailed route stopped on [expr {[llength $pins] / 2}] pins without access\
-          ([join [lmap {line pin} $pins {set pin}] {, }]); the wires of all $count routed nets\
-          destroyed, global route again in full, attempt [expr {$retries + 1}]"
-    if {[catch {global_route -congestion_iterations 50 -congestion_report_file $reports/${eco_stage}_congestion_full.rpt} message]} {
-      puts "check: FAIL the ECO's full global route left overflow: $message"
-      exit 1
-    }
-  }
-  lappend figures ${eco_stage}_route_retries $retries
-  lappend figures ${eco_stage}_router_violations [pfe_router_violations $reports/${eco_stage}_route_drc.rpt]
-  pfe_write_db $eco_output
+  pfe_write_db $repaired
+  set handle [open $reports/${eco_stage}_repair_figures.tcl w]
+  puts $handle [list set figures $figures]
+  close $handle
+  puts "eco: round $round repaired, $repaired written for the route step"
+  exit 0
 }
 
-# TIMING AFTER THE ECO
-# Nets that the ECO made or rerouted keep the resizer's estimates, so these figures are close to
-# sign-off's, not equal to them.
-set figures [concat $figures [pfe_slack_figures ${eco_stage}_after]]
-report_checks -path_delay max -group_path_count 20 -format end > $reports/${eco_stage}_setup.txt
-report_checks -path_delay min -group_path_count 20 -format end > $reports/${eco_stage}_hold.txt
-lassign [pfe_port_skew] count port_mean port_worst
-lappend figures ${eco_stage}_port_skew_ps [format %.1f $port_worst]
-set figures [concat $figures [pfe_cell_figures]]
-lappend figures ${eco_stage}_seconds [expr {[clock seconds] - $stage_start}]
-pfe_figures $eco_stage $figures
+eco_after
