@@ -510,13 +510,14 @@ runs record.
        cell, and the router stopped again on the same pin an hour later.
      - serious
      - The retry captures the router's own messages as it writes them
-       (``utl::teeStringBegin``), moves each named cell to the nearest place
-       with two free sites on each side with every other cell locked, lays
-       the fill again, and unroutes the nets within 2 um of it; twice at
-       most, and a stop that names no pin fails the stage. On a copy of F3's
-       layout the move shifted the cell one site and no other cell. In run
-       F5 neither ECO round's router stopped, so the retry has not yet run on
-       a real stop.
+       (``utl::teeStringBegin``). Moving the named cells (runs F4 to F7)
+       and a full reroute in the same session (run F8) both failed: in F7
+       the stop came again on other pins, and in F8 the router, called again
+       in the session of its stop, ended with that stop's 1,681 violations.
+       Since 7aa5c52 each round routes in a session of its own, and a stop
+       sends it to a reroute step in another fresh session, with every wire
+       destroyed and the global and detailed route run in full, as the
+       route stage does. No whole pass has run with it yet.
      - the ECO's retries and router violations
    * - K14
      - Setup repair at global route judges the nets that slew repair has
@@ -818,3 +819,61 @@ times on DRT-1231 (K13: the retry ran for the first time, moved one of the
 five cells and failed at its bound), so no sign-off, power figure or check
 of clock slew exists yet for P7 and P8.
 
+Run F8 (runs record, eighth pass) repeated F7 to the digit up to the first
+ECO round, whose route stopped on the same three pins; the reroute in the
+same session ended with 1,681 violations, and the second round's route
+stopped again, so the run was stopped and no sign-off ran (K13). Sign-off's
+power check, run alone on the first round's database, gave 57.586 mW
+against the goal of 58.0 mW (59.996 mW in F6): P7's gates bring the goal
+within reach, with 0.41 mW to spare before the second round's buffers.
+
+Routed clock skew after run F8
+------------------------------
+
+The tree stage balances ``clk`` on placement estimates, with the clock
+wires at M5's resistance; the routed clock then drifts from that balance.
+On run F8's route (its first ECO round's extraction, which equals F7's to
+the digit) the skew at SS is 67.7 ps against the target of 60 ps, from
+295.5 to 363.2 ps. Each of the 1,321 leaf nets of ``clk`` was compared
+between the tree's estimate and the route's extraction (mean SS arrival of
+its registers, read in a scratch session on the two saved databases):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - leaf nets
+     - route minus tree
+     - note
+   * - all 1,321
+     - -5.2 ps mean, 5.2 ps standard deviation
+     - from -23.2 to +22.7 ps
+   * - 143 ungated leaves
+     - -9.0 ps mean
+     - the earliest end, 295.5 to 298.5 ps: seven of the ten earliest leaf
+       nets stand at x = 209 to 236 um, y = 56 to 86 um
+   * - 1,178 leaves behind a gate or its copies
+     - -4.7 ps mean
+     - the latest end: the eight leaves of the write-data gate copy 3 of
+       tag pipeline 0 (+18 ps, 355.5 to 359.5 ps) and of its copy 4
+       (+22.7 ps), three levels below their gate
+
+One register sets the latest arrival alone: ``g_bank[0].u_pipe.c3_data[45]``
+at 363.2 ps on a leaf net whose registers average 351.9 ps. 233 registers
+arrive before 303 ps and 47 after 356 ps, so a window of 56 ps holds all
+but 280 of 12,057 registers.
+
+The first round's full reroute in run F8 moved the routed clock again, to
+294.0 to 369.2 ps (skew 75.2 ps at SS, 47.5 ps at FF): the skew of the
+routed clock changes with each route of the clock nets.
+
+The drift is neither one sign nor one place, so a uniform correction of the
+tree's wire model would not remove it. The next attempt (P9) works on the
+routed clock, in the ECO's first round after extraction and before timing
+repair: a leaf net whose registers arrive more than 25 ps before the mean
+takes a delay buffer ahead of its leaf buffer; a register more than 30 ps
+after the mean moves to the leaf net within 25 um whose registers arrive
+nearest the mean (as the port registers do); the buffers of a gated
+subtree more than 30 ps late are upsized. Hold and setup repair follow in
+the same round, and the second round measures the skew again on its own
+extraction. It has not been built or run.

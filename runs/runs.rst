@@ -424,3 +424,14 @@ stages of the sixth pass, the release 1.1 candidate.
      - 70,408 (route)
      - 10,542.5 (route)
      - `seventh pass <2026-12-22-seventh-pass.rst>`_
+   * - F8 ECO
+     - 30c3752, moved to 3eeb39f during the route stage (ECO script only)
+     - fresh clone to the route, equal to F7; first ECO round stopped on DRT-1231 and its same-session reroute ended with 1,681 violations; second round stopped again; stopped by hand, no sign-off; sign-off's power check alone on the first round's database: 57.586 mW
+     - +30.4 (second round's repair estimate)
+     - 0
+     - +6.0 (second round's repair estimate)
+     -
+     - route 0 router violations; first ECO round 1,681
+     - 70,789 (first round)
+     - 10,593.7 (first round)
+     - `eighth pass <2026-12-22-eighth-pass.rst>`_

@@ -29,7 +29,7 @@ leaf nets in tag pipeline 0, and the power goal of 58.0 mW (60.00 mW, from
 
 ## Targets
 
-The head of main is newer than F6: 67 more clock gates in the RTL (a76778f), leaf buffers placed at their registers and pads on registers left on trunk nets (74d6b2a, d254634), and a higher ECO retry bound (d81b712). Its run F7 reached a tree skew of 46.1 ps and a routed skew of 67.7 ps at SS, then stopped in the first ECO round on DRT-1231 and ran no sign-off (runs/2026-12-22-seventh-pass.rst). The head has no signed-off layout and no power figure; the table below stays F6's.
+The head of main is newer than F6: 67 more clock gates in the RTL (a76778f), leaf buffers placed at their registers and pads on registers left on trunk nets (74d6b2a, d254634), and an ECO whose detailed route runs in sessions of its own (7aa5c52). Runs F7 and F8 reached a tree skew of 46.1 ps and a routed skew of 67.7 ps at SS, then stopped in the ECO on DRT-1231 and ran no sign-off (runs/2026-12-22-seventh-pass.rst, runs/2026-12-22-eighth-pass.rst). Sign-off's power check, run alone on F8's first ECO round database, gave 57.586 mW against the goal of 58.0 mW; that layout still had router violations, so this is no sign-off. The head has no signed-off layout, there is no `signoff/pending` ahead of its next pass (its rows come back for whatever that pass fails), and the table below stays F6's.
 
 The measured column is run F6's: its layout was built from commit 69a7c41,
 and the sign-off that lists its two misses as pending ran at commit
@@ -98,8 +98,12 @@ and the release 1.1 outcome) and the F6 record:
   since a gate is clocked ahead of its registers
 - two new mutant survivors (in `train_table` and in the tag arbiter's
   retry-slot gate) need tests that the locked bench does not have
-- the ECO's retry on a router stop (DRT-1231) has not run on a real stop,
-  since neither F6 round stopped
+- the ECO's detailed route stops on pins without access point (DRT-1231)
+  in runs F7 and F8, cause unknown; since 7aa5c52 a stop sends the round to
+  a full reroute in a fresh session, which no whole pass has run yet
+- the routed clock's skew at SS (67.7 ps in F7 and F8, 75.2 ps after F8's
+  full reroute) misses the 60 ps target; the design review has the
+  per-leaf analysis and the next attempt
 - the scan stitch builds scan-enable nets of 60 to 90 loads, which the ECO
   splits rather than the stitch capping them
 - the global route of run F4 differed from F5's, and the cause was not
