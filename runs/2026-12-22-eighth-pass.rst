@@ -113,7 +113,12 @@ reroute step, in another fresh session, destroys every wire, runs the
 global route in full with the stage's adjustments and routes the block as
 the route stage does. The figures after a round now rest on an extraction
 of its own route. Only the route step has run, on a copy of F8's repaired
-first-round database in a scratch session; no whole pass has run with it.
+first-round database (the repair replayed in a scratch build folder): in a
+fresh session it went through 10,583 and 1,681 violations and stopped in
+the second iteration on the same three pins, wrote them to
+``eco_route_stopped.txt`` and ended, so a fresh session alone does not
+avoid the stop. The reroute step has not run, and no whole pass has run
+with the new rounds.
 
 Not checked or not met
 ----------------------
