@@ -322,6 +322,51 @@ if {$setup >= $setup_margin && $hold_free >= $hold_trigger && $slews == 0 && $po
     return [dict size $touched]
   }
   set rerouted [unroute_around $changed $dbu]
+
+  # NETS ON PINS WITH M2 SHAPES
+  # Some of the kit's cells have pin shapes on M2, a routing layer: the scan flops' D, SI and SE,
+  # the clock gates' CLK among them. The router may join such a pin with a planar M2 wire anywhere
+  # along it, not only at an access point. In a later session the router works in boxes cut on
+  # gcell lines, at an offset that changes from one iteration to the next, and a box that finds a
+  # pin through a kept wire inside it, while every access point of the pin lies in the next box,
+  # stops the router (DRT-1231; the check is in the worker's set-up of each net's pins). In the
+  # first ECO round of run F8, the two scan-input pins named each had a kept M2 stub of 9 nm that
+  # met the pin and ended exactly on a box edge of the router's third iteration (x = 53.010 and
+  # 268.470 um: boxes of 3.990 um, offset by five gcells of 0.570 um), 81 nm past the pin's access
+  # point, which lay in the box before; the third pin named, a scan enable, has an M2 shape of
+  # 1.018 um across the edge at x = 112.860 um. A net routed in the same session meets its pins
+  # where that session put them, and no route stage has stopped so; so every net on such a pin
+  # loses its wires here and is routed again.
+  set m2_terms [dict create]
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+        foreach mpin [$mterm getMPins] {
+          foreach box [$mpin getGeometry] {
+            set layer [$box getTechLayer]
+            if {$layer ne "NULL" && [$layer getName] eq "M2"} {
+              dict set m2_terms [$master getName]/[$mterm getName] 1
+            }
+          }
+        }
+      }
+    }
+  }
+  set m2_nets 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    foreach iterm [$inst getITerms] {
+      if {![dict exists $m2_terms $master/[[$iterm getMTerm] getName]]} continue
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr m2_nets
+      }
+    }
+  }
+  lappend figures ${eco_stage}_m2_pin_nets_rerouted $m2_nets
+  incr rerouted $m2_nets
   foreach net $port_nets {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
