@@ -3,16 +3,17 @@
 #
 # A pin that the router finds without an access point stops it (DRT-1231). It came in the ECO
 # rounds of runs F2, F4, F7 and F8, in the router's second or third iteration, and never in the
-# route stage, which routes every net from a global route of its own. Freeing the wires near the
-# pin named did not help: in run F4 the stop came again on the same pin after every net within
-# 3 um of each changed cell had lost its wires, and in run F7 a retry that moved the cells named
-# stopped again on other scan-flop pins of the tag pipelines. Runs F7 and F8 stopped on the same
-# pins, so the stop follows from the round's changes, not from chance. The route step therefore
-# ends on a stop, with the pins named in ${eco_stage}_route_stopped.txt, and the reroute step
-# routes as the route stage does: every signal and clock net loses its wires, the global route
-# runs in full with the stage's layer adjustments, and the detailed router routes the block from
-# those guides. A stop in the reroute step, or one whose text names no pin, fails the round. The
-# router's own messages are captured as it writes them (OpenROAD's log file is written late).
+# route stage. In F8 the cause was read off the database: wires kept from the route stage met
+# pins with M2 shapes away from their access points, on the edge of a worker box that held no
+# access point of the pin; the repair step now strips the wires of every net on such a pin (see
+# eco.tcl). Should the router still stop, the route step ends with the pins named in
+# ${eco_stage}_route_stopped.txt, and the reroute step routes as the route stage does: every
+# signal and clock net loses its wires, the global route runs in full with the stage's layer
+# adjustments, and the detailed router routes the block from those guides. A stop in the reroute
+# step, or one whose text names no pin, fails the round. A router that has stopped once in a
+# session does not route again there (run F8: called again in that session, it went on from the
+# stop's 1,681 violations through 60 iterations of no work). The router's own messages are
+# captured as it writes them (OpenROAD's log file is written late).
 set handle [open $reports/${eco_stage}_repair_figures.tcl]
 eval [read $handle]
 close $handle
