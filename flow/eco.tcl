@@ -135,7 +135,11 @@ lappend figures ${eco_stage}_port_skew_before_ps [format %.1f $port_worst]
 # loads in up to 342 ps at FF, against the kit's 320 ps on every pin. The resizer judges these nets
 # by its own estimate of the wire and leaves them as they are. Every net with a scan-enable pin over
 # the threshold is split here: its loads are sorted along the longer side of their box and cut into
-# even groups of at most group_size, and each group gets a BUFx4f at its centroid.
+# even groups of at most group_size, and each group gets a BUFx4f at its centroid. The split is
+# judged on the extraction and comes before the resizer's slew repair: in trial E1 the repair
+# rebuffered scan-enable nets of 88 to 92 loads from a new BUFx24, the split then judged them on
+# the resizer's estimate and left them whole, and their route put 72 scan-enable pins at 324 to
+# 380 ps at SS.
 proc split_slow_nets {threshold group_size} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -275,9 +279,9 @@ if {$setup >= $setup_margin && $hold_free >= $hold_trigger && $slews == 0 && $po
   lappend figures ${eco_stage}_clock_trim_buffers $trimmed ${eco_stage}_clock_trim_gated_leaves $gated \
     ${eco_stage}_clk_skew_trimmed_ps [format %.1f [expr {$clock_last - $clock_first}]]
   pfe_free_cases $::env(PFE_SDC)
-  repair_design -slew_margin $slew_margin -cap_margin 10
   lassign [split_slow_nets 240.0 24] split_nets split_buffers
   lappend figures ${eco_stage}_split_nets $split_nets ${eco_stage}_split_buffers $split_buffers
+  repair_design -slew_margin $slew_margin -cap_margin 10
   pfe_hold_cases $::env(PFE_SDC)
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 75
   set_dont_use [concat $dont_use $slvt_cells]
