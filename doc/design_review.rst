@@ -509,15 +509,26 @@ runs record.
        the file, so the first retry unrouted 9,818 nets around every changed
        cell, and the router stopped again on the same pin an hour later.
      - serious
-     - The retry captures the router's own messages as it writes them
-       (``utl::teeStringBegin``). Moving the named cells (runs F4 to F7)
-       and a full reroute in the same session (run F8) both failed: in F7
-       the stop came again on other pins, and in F8 the router, called again
-       in the session of its stop, ended with that stop's 1,681 violations.
-       Since 7aa5c52 each round routes in a session of its own, and a stop
-       sends it to a reroute step in another fresh session, with every wire
-       destroyed and the global and detailed route run in full, as the
-       route stage does. No whole pass has run with it yet.
+     - The cause, read off F8's databases: the scan flops' D, SI and SE
+       pins and the clock gates' CLK pins have shapes on M2, which the
+       router may join with a planar wire anywhere along the pin. Two of the
+       three pins named in F8's first round (scan inputs) had a 9 nm stub,
+       kept from the route stage, that met the pin on the edge of a worker
+       box of the router's third iteration (boxes of 3.990 um, offset by
+       five gcells), while the pin's access point lay 81 nm away in the
+       box before; the third, a scan enable, has an M2 shape of 1.018 um
+       across such an edge. A worker that finds a pin through a kept wire
+       and none of the pin's access points in its box stops (DRT-1231,
+       raised where the worker sets up each net's pins). Since
+       f9f571c every net on such a pin loses its wires before a round's
+       route (23,116 nets in F8's first round), so that the router joins
+       them where its own session puts their access points, as in every
+       route stage. In trial E1, which took F8's routed database through the
+       ECO again, the first round's route passed the third iteration
+       without a stop.
+       Moving the named cells (F4 to F7) and a reroute in the same session
+       (F8) had failed. The route and reroute steps of 7aa5c52 stay for any
+       stop left.
      - the ECO's retries and router violations
    * - K14
      - Setup repair at global route judges the nets that slew repair has
@@ -876,4 +887,17 @@ after the mean moves to the leaf net within 25 um whose registers arrive
 nearest the mean (as the port registers do); the buffers of a gated
 subtree more than 30 ps late are upsized. Hold and setup repair follow in
 the same round, and the second round measures the skew again on its own
-extraction. It has not been built or run.
+extraction.
+
+Of P9, the delay buffers were built (feb8e2e), in both ECO rounds: a leaf
+net of ``clk`` whose earliest register arrives more than 57 ps before the
+clock's latest register takes a BUFx2 beside its leaf buffer, ahead of it,
+and the trim is measured again and repeated up to four times, since each
+buffer takes load off the net above and its other leaves then arrive
+earlier (61 leaf nets in the first pass on F8's route, 9 in the second, 1
+in the third). A round whose skew is over 60 ps repairs even when its
+timing is met. The register moves and the upsizing of late gated subtrees
+were not built: the latest register stays where the route put it, and the
+trim works from the early end only. On F8's routed database the trim
+brought the skew at SS from 67.7 to 56.8 ps on the round's estimates; trial
+E2 (runs record, ECO trials) measures it on the route.
