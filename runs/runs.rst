@@ -12,7 +12,8 @@ the first full pass, the F2 rows those of the second, the F3 rows those of
 the third, the F4 rows those of the fourth, which was stopped in the ECO,
 and the F5 rows those of the fifth, the release run of 1.0. The T rows are
 trials of the tree stage alone on F5's placement, and the F6 rows the
-stages of the sixth pass, the release 1.1 candidate.
+stages of the sixth pass, the release 1.1 candidate. The E rows are trials
+of the ECO and sign-off alone, on F8's databases up to the route stage.
 
 .. list-table::
    :header-rows: 1
@@ -435,3 +436,25 @@ stages of the sixth pass, the release 1.1 candidate.
      - 70,789 (first round)
      - 10,593.7 (first round)
      - `eighth pass <2026-12-22-eighth-pass.rst>`_
+   * - E1 ECO, first round
+     - F8's databases to the route; ECO at f9f571c
+     - first ECO round with every net on an M2-shaped pin stripped: route without a stop; stopped by hand as the second round's route began
+     - +24.2 (flow's extraction of its route)
+     - 0
+     - +6.7 (SS), +2.7 (FF)
+     - 0
+     - 0 router violations; 72 scan-enable pins over the slew limit
+     - 70,789
+     - 10,593.7
+     - `ECO trials <2026-12-22-eco-trials.rst>`_
+   * - E2 ECO, first round
+     - F8's databases to the route; ECO at f0cab36
+     - first ECO round with the skew trim (71 buffers) and the scan-enable split before slew repair: route without a stop; ``clk`` skew 59.0 ps at SS on its route
+     - +23.8 (flow's extraction of its route)
+     - 0
+     - +12.0 (SS), +2.1 (FF)
+     - 0
+     - 0 router violations; no pin over the slew limit
+     - 71,015
+     - 10,601.8
+     - `ECO trials <2026-12-22-eco-trials.rst>`_
