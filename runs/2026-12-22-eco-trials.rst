@@ -109,4 +109,22 @@ Two changes on E1, both in the ECO only:
 Started 22:53 on a fresh clone of f0cab36 (an earlier start at feb8e2e was
 stopped in its first repair).
 
-(E2's figures follow when it ends.)
+First round: the trim took 71 leaf nets (the skew at SS from 67.7 to
+56.8 ps on the round's estimates), the split 77 scan-enable nets with 310
+buffers, 22,573 nets lost their wires ahead of the route, and 624 cells
+changed. The route ended with 0 violations and no stop. On the extraction of
+its own route: setup +23.8 ps at SS, hold +12.0 ps at SS and +2.1 ps at FF,
+port registers within 17.0 ps of the mean, 71,015 cells (10,601.8 um2),
+3,897 hold buffers; ``clk`` at SS from 305.2 to 364.2 ps (mean 323.1 ps,
+skew 59.0 ps, against 69.8 ps in E1), 35.7 ps of skew at FF; no pin over
+the slew limit.
+
+Second round: no pin over the slew limit before repair; the trim took 9
+leaf nets (57.0 ps on the round's estimates), the split 5 nets with 20
+buffers, 23,805 nets lost their wires and 228 cells changed. Its route
+ended with 0 violations at about 01:30, and the GDS, hand-off and sign-off
+steps were running when the machine was shut down. Its build folder went
+with the machine: the second round's figures after the route were not read,
+and no sign-off of E2 exists. The skew of 59.0 ps is the flow's extraction
+of a trial's first round, not sign-off's; the release pass on the head
+measures it again.

@@ -29,7 +29,7 @@ leaf nets in tag pipeline 0, and the power goal of 58.0 mW (60.00 mW, from
 
 ## Targets
 
-The head of main is newer than F6: 67 more clock gates in the RTL (a76778f), leaf buffers placed at their registers and pads on registers left on trunk nets (74d6b2a, d254634), and an ECO whose detailed route runs in sessions of its own (7aa5c52). Runs F7 and F8 reached a tree skew of 46.1 ps and a routed skew of 67.7 ps at SS, then stopped in the ECO on DRT-1231 and ran no sign-off (runs/2026-12-22-seventh-pass.rst, runs/2026-12-22-eighth-pass.rst). Sign-off's power check, run alone on F8's first ECO round database, gave 57.586 mW against the goal of 58.0 mW; that layout still had router violations, so this is no sign-off. The head has no signed-off layout, there is no `signoff/pending` ahead of its next pass (its rows come back for whatever that pass fails), and the table below stays F6's.
+The head of main is newer than F6: 67 more clock gates in the RTL (a76778f), leaf buffers placed at their registers and pads on registers left on trunk nets (74d6b2a, d254634), an ECO whose detailed route runs in sessions of its own (7aa5c52), and in that ECO every net on a pin with an M2 shape losing its wires before the route (f9f571c), a skew trim on the routed clock (feb8e2e) and the scan-enable split ahead of the slew repair (f0cab36). Runs F7 and F8 reached a tree skew of 46.1 ps and a routed skew of 67.7 ps at SS, then stopped in the ECO on DRT-1231 and ran no sign-off (runs/2026-12-22-seventh-pass.rst, runs/2026-12-22-eighth-pass.rst); the cause of those stops is in design review K13. Trials E1 and E2 ran the new ECO on F8's databases up to the route: both routed their first round with 0 violations and no stop, and E2's first round, on the flow's extraction of its route, had setup +23.8 ps at SS, hold +2.1 ps at FF and a `clk` skew of 59.0 ps at SS (runs/2026-12-22-eco-trials.rst); E2's sign-off did not finish, since the machine was shut down during it. Sign-off's power check, run alone on F8's first ECO round database, gave 57.586 mW against the goal of 58.0 mW; that layout still had router violations, so this is no sign-off. The head has no signed-off layout, there is no `signoff/pending` ahead of its next pass (its rows come back for whatever that pass fails), and the table below stays F6's.
 
 The measured column is run F6's: its layout was built from commit 69a7c41,
 and the sign-off that lists its two misses as pending ran at commit
