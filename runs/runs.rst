@@ -13,7 +13,8 @@ the third, the F4 rows those of the fourth, which was stopped in the ECO,
 and the F5 rows those of the fifth, the release run of 1.0. The T rows are
 trials of the tree stage alone on F5's placement, and the F6 rows the
 stages of the sixth pass, the release 1.1 candidate. The E rows are trials
-of the ECO and sign-off alone, on F8's databases up to the route stage.
+of the ECO and sign-off alone, on F8's databases up to the route stage, and
+the F10 rows the stages of the tenth pass, the release run of 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -458,3 +459,47 @@ of the ECO and sign-off alone, on F8's databases up to the route stage.
      - 71,015
      - 10,601.8
      - `ECO trials <2026-12-22-eco-trials.rst>`_
+   * - F10 tree
+     - c77a1e5
+     - fresh clone with an empty build folder and the locked limits, to the tree
+     - +8.7
+     - 0
+     - +20.0 (SS), +5.7 (FF)
+     - n/a
+     - n/a
+     - 70,279
+     - 10,505.5
+     - `tenth pass <2026-12-23-tenth-pass.rst>`_
+   * - F10 global route
+     - c77a1e5
+     - global route and its repair
+     - +5.5
+     - 0
+     - +3.4 (SS), -14.6 (FF)
+     - 0
+     - n/a
+     - 70,408
+     - 10,542.5
+     - `tenth pass <2026-12-23-tenth-pass.rst>`_
+   * - F10 ECO, first round
+     - c77a1e5
+     - skew trim, repair and route, no router stop
+     - +23.8 (flow's extraction of its route)
+     - 0
+     - +12.0 (SS), +2.1 (FF)
+     - 0
+     - 0 router violations
+     - 71,015
+     - 10,601.8
+     - `tenth pass <2026-12-23-tenth-pass.rst>`_
+   * - F10 final
+     - c77a1e5
+     - second ECO round, GDS, whole sign-off, hand-off views, own checks: SIGNOFF PASS, 28 checks
+     - +28.7 (sign-off)
+     - 0
+     - +12.0 (SS), +2.3 (FF)
+     - 0
+     - 0 router violations; drc and lvs pass
+     - 71,242
+     - 10,621.4
+     - `tenth pass <2026-12-23-tenth-pass.rst>`_
