@@ -525,7 +525,8 @@ runs record.
        them where its own session puts their access points, as in every
        route stage. In trial E1, which took F8's routed database through the
        ECO again, the first round's route passed the third iteration
-       without a stop.
+       without a stop, and in run F10, the release 1.1 pass, both rounds
+       routed with 0 violations and no stop (closed).
        Moving the named cells (F4 to F7) and a reroute in the same session
        (F8) had failed. The route and reroute steps of 7aa5c52 stay for any
        stop left.
@@ -579,7 +580,12 @@ runs record.
        tree stage moved each leaf buffer to that centre before the
        legalization, and 3 stayed more than 10 um away, with the tree's
        skew at SS 53.2 ps instead of 55.8 ps on placement estimates. The
-       change is not in the flow, and no routed layout has it yet.
+       change is not in the flow, and no routed layout has it yet. Since
+       release 1.1 the leaf buffers stand at their registers (74d6b2a) and
+       the ECO trims the routed skew with delay buffers at the early leaf
+       nets (feb8e2e): in run F10 the routed skew at SS was 67.7 ps before
+       the trim and 58.5 ps after the second round, against 60 ps (met,
+       with 1.5 ps to spare).
      - the ECO's clock report on the extracted route
    * - K17
      - The clock gates added in release 1.1 bring their enables onto the
@@ -901,3 +907,45 @@ were not built: the latest register stays where the route put it, and the
 trim works from the early end only. On F8's routed database the trim
 brought the skew at SS from 67.7 to 56.8 ps on the round's estimates; trial
 E2 (runs record, ECO trials) measures it on the route.
+
+Release 1.1 outcome: run F10
+----------------------------
+
+Run F10, a fresh clone of c77a1e5 with the locked limits beside it, ended in
+``SIGNOFF PASS pfe: 28 passed`` (runs record, tenth pass). Against the
+targets of release 1.1:
+
+- Power at TT 57.677 mW against the goal of 58.0 mW (62.99 mW in 1.0).
+  From sign-off's power report by group: macros 37.78 mW, flops 6.12 mW
+  (10.18 in 1.0), clock-tree buffers 7.56 mW (9.17), clock gates 0.29 mW,
+  hold buffers 0.13 mW, other logic 5.58 mW, standard-cell leakage
+  0.21 mW. 10,225 of 12,267 flops (83.4%) are behind a clock gate, against
+  49.6% in 1.0.
+- ``clk`` at SS on the tree's estimates: mean 326.8 ps, skew 46.1 ps; on
+  the extraction of the last route: mean 323.6 ps, skew 58.5 ps (FF 185.7
+  and 35.7 ps); the SRAM groups 32.3 to 60.8 ps after the flops at FF,
+  reported apart. All within the targets of 350 and 60 ps.
+- Setup at SS +28.7 ps in func, capture and bist; hold +12.0, +7.2 and
+  +2.3 ps at SS, TT and FF; 4,067 hold buffers (7,032 in 1.0).
+- Every other target of release 1.0 holds (README, Targets).
+
+The ECO's skew trim is what meets the routed skew: the route took the
+tree's 46.1 ps to 67.7 ps, and 80 delay buffers over the two rounds brought
+it to 58.5 ps. Of plan P9, the register moves and the upsizing of late
+gated subtrees were not built, so the latest register stays where the route
+put it.
+
+The mutant draw of F10 has two survivors, and the locked bench cannot be
+given the tests that would kill them:
+
+- mutant 18 (whole-design draw), ``bist_check_q`` inverted in the SRAM
+  wrapper of dead-block counter table 2: the wrapper's BIST compare is
+  enabled on the opposite cycles. No run of the locked bench tells it from
+  the design; why was not analysed.
+- mutant 112 (control draw), ``|(bits & (prefix << 1))`` stuck at 1 in
+  ``train_table``, the same change as mutant 110 of run F6's draw (above).
+
+Open after release 1.1: K9 (the stitch does not cap scan-enable fanout), K17
+(gate enables on the worst setup paths), the small margins of the routed
+skew (1.5 ps) and of hold at FF (2.3 ps), and the global-route difference of
+run F4.

@@ -539,43 +539,48 @@ the hand-off and are taken from the installed ASAP7 platform.
 Release 1.1
 -----------
 
-The release 1.1 candidate (run F6) keeps the ports, pins, outline, supply
-and test interface of release 1.0. It is not signed off (release notes), so
-these figures tell integration what to expect, and release 1.0's views stay
-the ones to build with. The ``clk`` tree now starts at a BUFx24 beside the
-pin and is built in SLVT, which changes what the SoC's tree sees at the pin.
+Release 1.1 (commit c77a1e5, run F10) keeps the ports, pins, outline,
+supply and test interface of release 1.0, and is signed off (release
+notes). Its views replace release 1.0's. The ``clk`` tree now starts at a
+BUFx24 beside the pin and is built in SLVT, which changes what the SoC's
+tree sees at the pin. The figures below are read from F10's hand-off views
+and sign-off report.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - release 1.0 (F5)
-     - 1.1 candidate (F6)
+     - release 1.1 (F10)
    * - ``clk`` pin capacitance in the Liberty view, SS, TT, FF
      - 14.90, 15.26, 15.82 fF
-     - 5.12, 5.49, 6.04 fF
+     - 5.15, 5.51, 6.07 fF
    * - ``clk`` clock-tree path in the Liberty view, min to max at the
        smallest input slew, SS
      - 238.7 to 448.5 ps
-     - 194.9 to 349.4 ps
+     - 204.9 to 322.7 ps
    * - the same at TT
      - 187.8 to 355.4 ps
-     - 141.6 to 277.9 ps
+     - 149.8 to 254.3 ps
    * - the same at FF
      - 157.3 to 301.5 ps
-     - 111.1 to 241.4 ps
+     - 117.8 to 218.8 ps
    * - mean ``clk`` arrival at the port registers, SS, TT, FF
      - 410.9, 307.2, 249.4 ps
-     - 289.5, 227.5, 194.5 ps
+     - 299.2, 235.0, 200.7 ps
    * - power at TT in the workload window
      - 62.99 mW
-     - 60.00 mW
+     - 57.68 mW
    * - hold at FF inside the block
      - +1.3 ps
-     - +4.5 ps
+     - +2.3 ps
+   * - static IR drop at full load, VDD and VSS
+     - 2.28%, 2.27%
+     - 2.07%, 2.27%
 
 The port budgets still count from the mean clock arrival at the port
-registers, so a port's delay in the SDCs moves with that mean. Sixteen
-slices save about 48 mW at the chip from the power figure alone. The drop
-on run F6's layout is 2.14% on VDD and 2.20% on VSS at 60.00 mW, with the
-same bumps.
+registers, so a port's delay in the SDCs moves with that mean (111.7 ps
+earlier at SS than in release 1.0). Sixteen slices save about 85 mW at the
+chip from the power figure alone. The drop is with the same bumps as in
+release 1.0. Hold inside the block is +2.3 ps at FF: time the block flat
+with its SPEF in the SoC, since the Liberty views alone hide that margin.

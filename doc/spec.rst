@@ -1860,44 +1860,61 @@ are named by their wrapper instance.
      - 0.0%
      - 0.00
 
-Release 1.1 (run F6) takes the same report on its own layout. The groups
-compare as follows, in mW.
+Release 1.1 takes the same report on its own layouts: run F6, the first
+pass with the release's clock gates, and run F10, the release pass. The
+groups compare as follows, in mW.
 
 .. list-table::
    :header-rows: 1
 
    * - group
-     - run F5
+     - run F5 (1.0)
      - run F6
+     - run F10 (1.1)
    * - macros
      - 37.82
      - 37.81
+     - 37.78
    * - flops
      - 10.18
      - 7.96
+     - 6.12
    * - clock-tree buffers
      - 9.17
      - 8.20
+     - 7.56
    * - clock gates
      - 0.03
      - 0.16
+     - 0.29
    * - hold buffers
      - 0.22
      - 0.11
+     - 0.13
    * - other logic
      - 5.46
      - 5.56
+     - 5.58
    * - standard-cell leakage
      - 0.11
      - 0.19
+     - 0.21
    * - total
      - 62.99
      - 60.00
+     - 57.68
 
 In run F6, 8,071 of the 12,267 flops are behind one of 175 clock gates
 (97 in the RTL, copied by the tree stage), and the 3,996 ungated ``clk``
 flops draw 5.25 mW. The clock buffers ahead of every gate draw 4.95 mW,
 against 6.88 mW in F5.
+
+In run F10, 10,225 of the 12,267 flops (83.4%) are behind one of 293 clock
+gates (164 in the RTL, copied by the tree stage), drawing 3.46 of the
+flops' 6.12 mW, and the 1,842 ungated ``clk`` flops draw 2.63 mW. Of the
+clock-tree buffers on ``clk``, 444 ahead of every gate draw 3.79 mW and
+1,488 behind a gate 3.72 mW. The report is ``make power-breakdown`` on that
+layout (``build/pfe/reports/power_breakdown.txt``).
 
 Static IR drop
 ~~~~~~~~~~~~~~
