@@ -48,3 +48,4 @@ ci:
 	$(SIGNOFF) run $(CONFIG) --early $(PFE_BUILD)/3_scan.odb -j $(SIGNOFF_THREADS) --out build/signoff/early
 	$(MAKE) flow-check-ci
 	bash tests/power_breakdown_bad_input.sh
+	bash tests/spare_cells_bad_input.sh

@@ -101,12 +101,15 @@ $(PFE_HANDOFF)/stamp: $(PFE_BUILD)/6_final.gds $(PFE_MODE_FILES) scripts/check_h
 	$(PYTHON) scripts/check_handoff_sdc.py --netlist $(PFE_HANDOFF)/$(PFE_TOP).v \
 	  --sdc $(addprefix $(PFE_HANDOFF)/,$(notdir $(PFE_MODE_FILES))) --lib-dir $(PLATFORM_DIR)/lib/NLDM \
 	  --macros $(PFE_MACROS) --work $(PFE_BUILD)/own/handoff_sdc
+	$(PYTHON) scripts/spare_cells.py --def $(PFE_BUILD)/6_final.def --lef-dir $(PLATFORM_DIR)/lef \
+	  --list $(PFE_HANDOFF)/$(PFE_TOP)_spares.csv > $(PFE_BUILD)/reports/spare_cells_handoff.txt \
+	  || { cat $(PFE_BUILD)/reports/spare_cells_handoff.txt; exit 1; }
 	@ls $(PFE_HANDOFF)
 	@touch $@
 
 # OWN CHECKS
 # Scan shift, MBIST and four-state simulations of the hand-off netlist, and the targets that
-# sign-off does not measure. The metrics read sign-off's power report of the same layout, so they
+# sign-off does not measure, the spare cells' reach among them. The metrics read sign-off's power report of the same layout, so they
 # come last.
 own-checks: own-sims own-metrics
 
@@ -121,6 +124,9 @@ own-metrics: $(PFE_BUILD)/6_final.gds
 	  --lef-dir $(PLATFORM_DIR)/lef --power $(PFE_SIGNOFF_OUT)/power/instances.tsv \
 	  --scan-report $(PFE_BUILD)/reports/scan_chains.txt --utilization $(PFE_UTILIZATION)
 	$(PFE_CHECK) --def $(PFE_BUILD)/6_final.def
+	$(PYTHON) scripts/spare_cells.py --def $(PFE_BUILD)/6_final.def --lef-dir $(PLATFORM_DIR)/lef \
+	  --power $(PFE_SIGNOFF_OUT)/power/instances.tsv > $(PFE_BUILD)/reports/spare_cells.txt; \
+	  rc=$$?; cat $(PFE_BUILD)/reports/spare_cells.txt; exit $$rc
 	$(MAKE) power-breakdown
 
 # BUMP FEED POINTS

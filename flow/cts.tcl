@@ -25,26 +25,13 @@ foreach inst [$block getInsts] {
 # the builder pads every other branch to that depth. Each such gate is copied, one copy per group
 # of nearby registers, and every copy is placed at its group's centre with the original's enable
 # and test enable.
-proc split_groups {sinks limit} {
-  if {[llength $sinks] <= $limit} {
-    return [list $sinks]
-  }
-  set xs [lmap entry $sinks {lindex $entry 1}]
-  set ys [lmap entry $sinks {lindex $entry 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
-  set half [expr {[llength $sorted] / 2}]
-  concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [split_groups [lrange $sorted $half end] $limit]
-}
-
 set split_limit 64
 set gates_split 0
 set gate_copies 0
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} continue
   set gated [[$gate findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
   set sinks {}
   foreach iterm [$gated getITerms] {
     if {[$iterm isInputSignal]} {
@@ -53,7 +40,7 @@ foreach gate [$block getInsts] {
     }
   }
   if {[llength $sinks] <= $split_limit} continue
-  set groups [split_groups $sinks $split_limit]
+  set groups [pfe_split_groups $sinks $split_limit]
   set index 0
   foreach group $groups {
     set x [expr {round([tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / double([llength $group]))}]

@@ -40,13 +40,14 @@ define pfe_openroad
 	$(OPENROAD) -log $(PFE_LOGS)/$(2).log $(PFE_FLOW)/$(1) > /dev/null || { tail -40 $(PFE_LOGS)/$(2).log; exit 1; }
 endef
 
-.PHONY: synth floorplan pdn place scan-stitch dplace placed-report flow flow-ci flow-modes flow-check flow-check-ci flow-clean pfe-force
+.PHONY: synth floorplan pdn place spares scan-stitch dplace placed-report flow flow-ci flow-modes flow-check flow-check-ci flow-clean pfe-force
 pfe-force:
 
 synth: $(PFE_BUILD)/1_synth.v
 floorplan: $(PFE_BUILD)/2_floorplan.odb
 pdn: $(PFE_BUILD)/2_pdn.odb
 place: $(PFE_BUILD)/3_place.odb
+spares: $(PFE_BUILD)/3_spares.odb
 scan-stitch: $(PFE_BUILD)/3_scan.odb
 dplace: $(PFE_BUILD)/placed.odb
 placed-report: $(PFE_BUILD)/reports/placed_timing.txt
@@ -82,8 +83,16 @@ $(PFE_BUILD)/stamps/place: $(PFE_BUILD)/2_pdn.odb pfe-force
 $(PFE_BUILD)/3_place.odb: $(PFE_BUILD)/stamps/place
 	$(call pfe_openroad,place.tcl,3_place)
 
+# SPARE CELLS
+$(PFE_BUILD)/stamps/spares: $(PFE_BUILD)/3_place.odb pfe-force
+	$(call pfe_stamp,$(filter-out pfe-force,$^) $(PFE_FLOW)/settings.tcl $(PFE_FLOW)/spares.tcl,)
+
+$(PFE_BUILD)/3_spares.odb: $(PFE_BUILD)/stamps/spares
+	$(call pfe_openroad,spares.tcl,3_spares)
+	@grep -h "^spares:" $(PFE_LOGS)/3_spares.log
+
 # SCAN STITCHING
-$(PFE_BUILD)/stamps/scan: $(PFE_BUILD)/3_place.odb pfe-force
+$(PFE_BUILD)/stamps/scan: $(PFE_BUILD)/3_spares.odb pfe-force
 	$(call pfe_stamp,$(filter-out pfe-force,$^) $(PFE_FLOW)/settings.tcl $(PFE_FLOW)/scan.tcl $(PFE_SDC),PFE_CHAINS)
 
 $(PFE_BUILD)/3_scan.odb: $(PFE_BUILD)/stamps/scan
@@ -111,6 +120,7 @@ PFE_CHECK = python3 scripts/check_floorplan.py --lef-dir $(PLATFORM_DIR)/lef --n
 
 flow-check: $(PFE_BUILD)/placed.odb
 	$(PFE_CHECK) --def $(PFE_BUILD)/placed.def
+	python3 scripts/spare_cells.py --def $(PFE_BUILD)/placed.def --lef-dir $(PLATFORM_DIR)/lef
 
 # Every mode's constraints are read on the stitched database, each in its own session.
 PFE_MODES := func shift capture bist
@@ -127,7 +137,8 @@ flow-modes: $(PFE_BUILD)/3_scan.odb
 # nothing, an illegal macro or an unconnected supply.
 flow-ci flow-check-ci: PFE_TIMING_DRIVEN = 0
 flow-ci: $(PFE_BUILD)/3_scan.odb flow-modes
-	@grep -h "^check:" $(PFE_LOGS)/2_floorplan.log $(PFE_LOGS)/2_pdn.log $(PFE_LOGS)/3_place.log $(PFE_LOGS)/3_scan.log
+	@grep -h "^check:" $(PFE_LOGS)/2_floorplan.log $(PFE_LOGS)/2_pdn.log $(PFE_LOGS)/3_place.log $(PFE_LOGS)/3_spares.log \
+	  $(PFE_LOGS)/3_scan.log
 
 flow-check-ci: $(PFE_BUILD)/3_scan.odb
 	$(PFE_CHECK) --def $(PFE_BUILD)/3_scan.def --global-placement

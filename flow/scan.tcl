@@ -1,6 +1,6 @@
 source $::env(PFE_FLOW)/settings.tcl
 
-pfe_read_db 3_place.odb
+pfe_read_db 3_spares.odb
 pfe_read_sdc $::env(PFE_SDC)
 pfe_set_parasitics
 set_dont_use $dont_use
@@ -215,13 +215,49 @@ for {set c 0} {$c < $chain_count} {incr c} {
     [[lindex $chain 0 0] getName] [[lindex $chain end 0] getName]]
 }
 
-# Buffers and tie cells left without loads by the stitch are removed.
+# SCAN-ENABLE GROUPS
+# The flops' scan-enable pins are cut by location into groups of at most se_group_size, each
+# driven by a BUFx4f at its centre, and repair below buffers scan_en into those drivers. Left to
+# repair alone, the net became BUFx24 leaves of 60 to 90 flops whose routed wires broke the slew
+# limit at their far pins (design review K9).
+set se_group_size 24
+set se_master [$db findMaster BUFx4f_ASAP7_75t_L]
+set se_loads {}
+foreach iterm [$scan_enable getITerms] {
+  if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq $scan_master} {
+    lassign [center [$iterm getInst]] x y
+    lappend se_loads [list $iterm $x $y]
+  }
+}
+set se_nets [dict create [$scan_enable getName] 1]
+set se_groups 0
+foreach group [pfe_split_groups $se_loads $se_group_size] {
+  set xs [lmap entry $group {lindex $entry 1}]
+  set ys [lmap entry $group {lindex $entry 2}]
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $group]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $group]}]
+  set driver [new_inst $se_master scan_en_group_$se_groups $x $y]
+  set net [new_net scan_en_group_${se_groups}_net]
+  [$driver findITerm A] connect $scan_enable
+  [$driver findITerm Y] connect $net
+  foreach entry $group {
+    set iterm [lindex $entry 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  dict set se_nets [$net getName] 1
+  incr se_groups
+}
+puts [format "scan: %d scan-enable pins in %d groups of at most %d" [llength $se_loads] $se_groups $se_group_size]
+
+# Buffers and tie cells left without loads by the stitch are removed, spare cells aside.
 set removed 1
 while {$removed} {
   set removed 0
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![string match BUF* $master] && ![string match TIE* $master]} continue
+    if {[$inst isDoNotTouch]} continue
     set output NULL
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -258,7 +294,9 @@ if {$spread > 0.02} {
 }
 set unchained 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $scan_master && [[$inst findITerm SE] getNet] ne $scan_enable} {
+  if {[[$inst getMaster] getName] ne $scan_master} continue
+  set net [[$inst findITerm SE] getNet]
+  if {$net eq "NULL" || ![dict exists $se_nets [$net getName]]} {
     incr unchained
   }
 }

@@ -112,3 +112,19 @@ proc pfe_check_endpoints {} {
   }
   puts "check: pass no unconstrained endpoint"
 }
+
+# Loads as {item x y}, cut in halves across the longer side of their box until each part holds
+# at most limit.
+proc pfe_split_groups {sinks limit} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set xs [lmap entry $sinks {lindex $entry 1}]
+  set ys [lmap entry $sinks {lindex $entry 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  concat [pfe_split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [pfe_split_groups [lrange $sorted $half end] $limit]
+}
