@@ -318,7 +318,7 @@ if {$view eq "layout"} {
   save_image -width 1400 -display_option {Nets/Power false} -display_option {Nets/Ground false} $build/final.png
 
   # The clock tree's cells and edges, drawn by scripts/clock_picture.py: each buffer and clock
-  # gate of clk with a line from its driver, and the registers as dots.
+  # gate of clk with a line from its driver, the registers as dots and the spare groups as boxes.
   set shapes [list "die [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]"]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -359,6 +359,22 @@ if {$view eq "layout"} {
         lappend shapes "register $at $at"
       }
     }
+  }
+  # Each spare group as the box around its cells.
+  set spare_boxes [dict create]
+  foreach inst [$block getInsts] {
+    if {![regexp {^(spare_g[0-9]+)_} [$inst getName] -> group]} continue
+    set box [$inst getBBox]
+    set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[dict exists $spare_boxes $group]} {
+      lassign [dict get $spare_boxes $group] lx ly ux uy
+      set corners [list [expr {min($lx, [$box xMin])}] [expr {min($ly, [$box yMin])}] \
+        [expr {max($ux, [$box xMax])}] [expr {max($uy, [$box yMax])}]]
+    }
+    dict set spare_boxes $group $corners
+  }
+  dict for {group corners} $spare_boxes {
+    lappend shapes "spare [join [lmap value $corners {um $value}]]"
   }
   write_text $build/reports/clock_tree_shapes.txt "[join $shapes \n]\n"
   puts "check: pass layout views written"

@@ -5,7 +5,7 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-parser = argparse.ArgumentParser(description="Picture of the clk tree over the floorplan.")
+parser = argparse.ArgumentParser(description="Picture of the clk tree and the spare groups over the floorplan.")
 parser.add_argument("--shapes", required=True, help="clock_tree_shapes.txt of the layout stage")
 parser.add_argument("--out", required=True)
 parser.add_argument("--width", type=int, default=1400)
@@ -19,6 +19,7 @@ STYLES = {
     "register": (3, 0xa0c0e0, 0xa0c0e0, 0.0, 0.6),
     "buffer": (4, 0xd04020, 0xd04020, 0.25, 1.6),
     "gate": (5, 0x20a040, 0x107020, 0.35, 2.4),
+    "spare": (6, 0xc020c0, 0x800080, 0.0, 0.0),
 }
 
 layout = db.Layout()
@@ -68,7 +69,7 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 index = view.show_layout(layout, False)
-order = ["die", "macro", "register"] + [f"{kind} edge" for kind in ("buffer", "gate")] + ["buffer", "gate"]
+order = ["die", "macro", "register"] + [f"{kind} edge" for kind in ("buffer", "gate")] + ["buffer", "gate", "spare"]
 for name in order:
     kind, _, edge = name.partition(" ")
     _, fill, frame, _, _ = STYLES[kind]
@@ -85,4 +86,4 @@ die = top.bbox()
 height = round(args.width * die.height() / die.width())
 view.save_image(args.out, args.width, height)
 print(f"clock_picture: {counts['buffer']} buffers, {counts['gate']} clock gates, "
-      f"{counts['register']} registers, {counts['macro']} macros drawn to {args.out}")
+      f"{counts['register']} registers, {counts['macro']} macros, {counts['spare']} spare groups drawn to {args.out}")
