@@ -925,8 +925,8 @@ What the status reads
 ~~~~~~~~~~~~~~~~~~~~~
 
 A test passed when ``MBIST_STATUS[15:0]`` reads 0x0002: busy 0, done 1 and
-no fail flag. The testbench checks exactly these bits after every test. The
-values below are the whole 128 bits, written as four 32-bit words from bit
+no fail flag. Every first failing address is then 0, so the testbench checks
+the whole 128 bits against 0x2 after every test. The values below are the whole 128 bits, written as four 32-bit words from bit
 127 down.
 
 .. list-table::
@@ -957,9 +957,9 @@ values below are the whole 128 bits, written as four 32-bit words from bit
 
 The first failing address is that of the first read of the macro, in test
 order, that returned a wrong word. Later failing reads of the same macro
-change nothing, and the failing element and data are not recorded. No bench
-run has a faulty macro, so the fail values above are derived from the RTL
-(``mbist_ctrl`` and the SRAM wrappers) and are not simulated.
+change nothing, and the failing element and data are not recorded. The
+testbench plants faults and checks the fail values that result (section
+Faults that March C- reports).
 
 Running MBIST
 ~~~~~~~~~~~~~
@@ -1120,6 +1120,60 @@ unchanged.
 
 MBIST is destructive. The tags are invalid after it, so dirty lines are lost,
 and the SoC runs it only when the slice holds no dirty data that it needs.
+
+Faults that March C- reports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The controller writes the same level into every bit of a word, and each
+wrapper compares every bit of a word read against one expected level. The
+six elements are w0 (up), r0 w1 (up), r1 w0 (up), r0 w1 (down), r1 w0
+(down) and r0 (up). From this we get the faults that a test reports:
+
+- A cell, read-data bit or write-data bit stuck at 0 or 1. Every bit is read
+  as 0 in elements 1, 3 and 5 and as 1 in elements 2 and 4. A read-data bit
+  stuck on every word fails first at address 0, in element 1 when stuck at 1
+  and in element 2 when stuck at 0.
+- Transition faults. Every cell is written from 0 to 1 in elements 1 and 3
+  and from 1 to 0 in elements 2 and 4, and is read in the next element.
+- Address decoder faults: an address that reaches no word, one that reaches
+  two words, and two addresses that reach one word. With address bit b held
+  at either level, addresses a and a + 2^b (bit b of a at 0) share a word,
+  and the first failing read is that of address 2^b in element 1, which
+  finds the 1 written through address 0.
+- Coupling faults between cells of different words (inversion, idempotent
+  and state coupling, each pair alone). Each transition is made once in
+  ascending and once in descending order, and the victim is read before and
+  after the aggressor changes, whichever address is lower.
+- A read that returns the wrong level and also flips the cell.
+
+These faults are not reported, or not reliably:
+
+- Shorts and coupling between bits of one word, including neighbouring bit
+  lines and data pins. The test never holds two bits of a word at different
+  levels, because it has one data background.
+- Retention faults. The test has no pause, and at most 1,021 cycles
+  (1.09 us) pass between a write of a word and its next read.
+- A read that returns the right level but flips the cell. Each read of
+  elements 1 to 4 is followed at once by a write of the other level, and the
+  reads of element 5 are the last operations.
+- Faults in the functional leg of each wrapper's BIST mux and in the logic
+  that uses the read data, because MBIST drives and reads the macros through
+  the BIST leg alone.
+
+The status holds one fail flag and one first failing address per macro. It
+does not say which bit failed, in which element, or at which later
+addresses, so a stuck bit, an address fault and a coupling fault can look
+alike. A test stopped during March C- reports only the reads made before the
+stop.
+
+The testbench plants two kinds of fault in the macro models, in runs built
+with ``MBIST_FAULTS`` defined. A read-data bit of each of the 14 macros held
+at 0 or 1 must set that macro's fail flag alone, with first failing address
+0. In one macro of each master (k = 5, 10 and 13) every write also lands on
+the address with bit b inverted, as if the address bit were held, which must
+set that macro's fail flag alone with first failing address 2^b. Each fault
+lasts from the start of a test to the end of the init walk after it, and a
+second test after the fault is removed must read 0x2.
 
 Scan
 ----

@@ -170,6 +170,22 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "DLLx1 lockup latches that the scan stitch places where a chain passes between clk and hclk, on the launching clock"
 
+# MBIST FAIL PATH
+# The same testbench, built with the fault runs, which hold one read-data bit of a macro stuck or
+# make two of its addresses share a word while MBIST runs. These runs reach into the macro models,
+# so they stay out of the main bench and out of the gate-level simulations.
+[[extra_bench]]
+top = "pfe_tb"
+files = ["tb/pfe_tb_ahb.sv", "tb/pfe_tb_tap.sv", "tb/pfe_tb.sv"]
+defines = ["MBIST_FAULTS"]
+timescale = "1ns/1ps"
+plusargs = ["+test=mbist_fail +macro=0", "+test=mbist_fail +macro=1", "+test=mbist_fail +macro=2",
+            "+test=mbist_fail +macro=3", "+test=mbist_fail +macro=4", "+test=mbist_fail +macro=5",
+            "+test=mbist_fail +macro=6", "+test=mbist_fail +macro=7", "+test=mbist_fail +macro=8",
+            "+test=mbist_fail +macro=9", "+test=mbist_fail +macro=10", "+test=mbist_fail +macro=11",
+            "+test=mbist_fail +macro=12", "+test=mbist_fail +macro=13",
+            "+test=mbist_address +macro=5", "+test=mbist_address +macro=10", "+test=mbist_address +macro=13"]
+
 # POWER
 # Full load is the workload's streaming window, with prefetch active and the feedthrough toggling.
 # No macro_mw is added, because the kit's Liberty already charges every fakeram 2.52 mW at

@@ -2015,9 +2015,11 @@ module pfe_tb;
   endtask
 
   // MEMORY BIST
+  // A pass is busy 0, done 1, no fail flag and every first failing address 0.
   task automatic expect_pass(input logic [127:0] status, input string what);
-    if (!status[1] || status[15:2] != 14'd0 || status[0])
-      fail($sformatf("%s: MBIST status busy=%0d done=%0d fail=%b", what, status[0], status[1], status[15:2]));
+    if (status !== 128'h2)
+      fail($sformatf("%s: MBIST status busy=%0d done=%0d fail=%b first addresses %h", what, status[0], status[1], status[15:2],
+                     status[127:16]));
   endtask
 
   task automatic test_mbist();
@@ -2153,6 +2155,117 @@ module pfe_tb;
       fail("no request was accepted after the test under a hit stream");
     final_checks();
   endtask
+
+`ifdef MBIST_FAULTS
+  // MEMORY BIST FAIL PATH
+  // These runs plant a fault in one macro while MBIST runs, so they are built only with
+  // MBIST_FAULTS defined, as a second bench of the same top. The faults are planted by modules
+  // bound into the macro models, which stand under the same names in the RTL and in the
+  // flattened netlist of the mutant runs, where the wrappers' own nets have no names.
+  int fault_macro = -1;                   // macro that the bound fault modules act on
+  bit read_fault = 1'b0;                  // one read-data bit held, as listed in the fault modules
+  bit address_fault = 1'b0;               // two addresses reach one word
+  logic [7:0] address_fault_mask = 8'd0;
+  int address_fault_writes = 0;
+
+  bind fakeram_256x128 macro_fault_256x128 u_fault ();
+  bind fakeram7_256x32 macro_fault_256x32 u_fault ();
+  bind fakeram7_64x256 macro_fault_64x256 u_fault ();
+
+  task automatic stick_read_bit(input int macro);
+    if (macro < 0 || macro > 13)
+      fail($sformatf("no macro %0d", macro));
+    fault_macro = macro;
+    read_fault = 1'b1;
+    @(negedge clk);
+  endtask
+
+  task automatic free_read_bit(input int macro);
+    read_fault = 1'b0;
+    @(negedge clk);
+  endtask
+
+  function automatic int held_address_bit(input int macro);
+    case (macro)
+      5: return 6;
+      10: return 3;
+      13: return 0;
+      default: return -1;
+    endcase
+  endfunction
+
+  task automatic mbist_once(output logic [127:0] status);
+    mbist_run_level(1'b1);
+    mbist_wait(40, status);
+    mbist_run_level(1'b0);
+    wait_ready(2000);
+  endtask
+
+  function automatic logic [127:0] fail_status(input int macro, input logic [7:0] first);
+    logic [127:0] status;
+    status = 128'h2;
+    status[2 + macro] = 1'b1;
+    status[16 + 8 * macro +: 8] = first;
+    return status;
+  endfunction
+
+  task automatic expect_status(input logic [127:0] status, input logic [127:0] expected, input string what);
+    if (status !== expected)
+      fail($sformatf("%s: MBIST status %h, expected %h", what, status, expected));
+  endtask
+
+  // A stuck data bit fails the first read that expects its other level, which is the read of
+  // address 0 in element 1 or 2.
+  task automatic test_mbist_fail();
+    int macro;
+    logic [127:0] status;
+    macro = -1;
+    void'($value$plusargs("macro=%d", macro));
+    power_on();
+
+    stick_read_bit(macro);
+    mbist_once(status);
+    free_read_bit(macro);
+    $display("note: macro %0d with a stuck read bit, MBIST_STATUS %h", macro, status);
+    expect_status(status, fail_status(macro, 8'h00), $sformatf("read bit of macro %0d stuck", macro));
+
+    mbist_once(status);
+    $display("note: macro %0d after the release, MBIST_STATUS %h", macro, status);
+    expect_status(status, 128'h2, $sformatf("macro %0d after the release", macro));
+    final_checks();
+  endtask
+
+  // With address bit b held at either level, addresses a and a ^ 2^b reach one word. The first
+  // failing read is that of address 2^b in element 1, which finds the 1 written at address 0.
+  task automatic test_mbist_address();
+    int macro;
+    logic [127:0] status;
+    macro = -1;
+    void'($value$plusargs("macro=%d", macro));
+    power_on();
+    if (held_address_bit(macro) < 0)
+      fail($sformatf("no address fault is planned for macro %0d", macro));
+
+    // The fault covers March C- and the init walk after it, so traffic never meets it.
+    fault_macro = macro;
+    address_fault_mask = 8'(1 << held_address_bit(macro));
+    address_fault_writes = 0;
+    address_fault = 1'b1;
+    mbist_once(status);
+    address_fault = 1'b0;
+    $display("note: macro %0d with address bit %0d held, %0d writes aliased, MBIST_STATUS %h", macro,
+             held_address_bit(macro), address_fault_writes, status);
+    if (address_fault_writes == 0)
+      fail($sformatf("the address fault of macro %0d met no write", macro));
+    expect_status(status, fail_status(macro, address_fault_mask),
+                  $sformatf("address bit %0d of macro %0d held", held_address_bit(macro), macro));
+
+    mbist_once(status);
+    $display("note: macro %0d after the release, MBIST_STATUS %h", macro, status);
+    expect_status(status, 128'h2, $sformatf("macro %0d after the release", macro));
+    final_checks();
+  endtask
+`endif
 
   // RESET OF CLK ALONE
   task automatic test_reset_clk();
@@ -2633,6 +2746,50 @@ module pfe_tb;
                      evicted, bank));
   endtask
 
+  // A write-back that misses the table is stored only with two or more
+  // footprint lines. Four regions touch one line each (7, 15, 23 or 31) and
+  // two regions lines 12 and 27, all with failed fills so that no line stays
+  // in the tags, and forty fillers of two lines then push them out of the
+  // active set. A miss on line 5 must then send nothing in a single-line
+  // region, whose lookup misses, and lines 12 and 27 in a two-line region.
+  // The regions and fillers take table sets 400 to 447 alone. Lines 0 and 1
+  // are avoided because every filler before leaves its tag sets full of live
+  // lines, where a prefetch probe is dropped.
+  localparam int SINGLE_REGIONS = 4;
+  localparam int PAIR_REGIONS = 2;
+
+  task automatic single_line_check();
+    logic [29:0] region;
+    int reads;
+    error_line_low = confidence_region(400);
+    error_line_high = confidence_region(400 + SINGLE_REGIONS + PAIR_REGIONS) - 30'd1;
+    for (int r = 0; r < SINGLE_REGIONS; r++)
+      send(confidence_region(400 + r) + 30'(8 * r + 7), 1'b0);
+    for (int r = 0; r < PAIR_REGIONS; r++) begin
+      send(confidence_region(400 + SINGLE_REGIONS + r) + 30'd12, 1'b0);
+      send(confidence_region(400 + SINGLE_REGIONS + r) + 30'd27, 1'b0);
+    end
+    wait_quiet(32);
+    error_line_low = 30'h3FFF_FFFF;
+    error_line_high = 30'h0;
+    for (int r = 0; r < 40; r++) begin
+      send(confidence_region(408 + r), 1'b0);
+      send(confidence_region(408 + r) + 30'd1, 1'b0);
+    end
+    wait_quiet(32);
+
+    for (int r = 0; r < SINGLE_REGIONS + PAIR_REGIONS; r++) begin
+      region = confidence_region(400 + r);
+      prefetch_reads_after(region + 30'd5, 8'h27, reads);
+      if (r < SINGLE_REGIONS && reads != 0)
+        fail($sformatf("a miss in a retired region of one line (region %0d) sent %0d prefetch reads, expected 0",
+                       400 + r, reads));
+      if (r >= SINGLE_REGIONS && reads != 2)
+        fail($sformatf("a miss in a retired region of two lines (region %0d) sent %0d prefetch reads, expected 2",
+                       400 + r, reads));
+    end
+  endtask
+
   task automatic test_prediction();
     power_on();
 
@@ -2651,6 +2808,7 @@ module pfe_tb;
                            confidence_region(62 + index), confidence_region(1 + index));
     for (int r = 0; r < 16; r++)
       slot_saturation_check(confidence_region(17 + r), 8'h0C);
+    single_line_check();
     reg_write(REG_ISSUE_INTERVAL, 8);
     final_checks();
   endtask
@@ -2672,6 +2830,10 @@ module pfe_tb;
       "full": test_full();
       "errors": test_errors();
       "mbist": test_mbist();
+`ifdef MBIST_FAULTS
+      "mbist_fail": test_mbist_fail();
+      "mbist_address": test_mbist_address();
+`endif
       "reset_clk": test_reset_clk();
       "reset_hclk": test_reset_hclk();
       "reset_tck": test_reset_tck();
@@ -2684,3 +2846,137 @@ module pfe_tb;
   end
 
 endmodule
+
+`ifdef MBIST_FAULTS
+// MACRO FAULTS
+package pfe_tb_faults;
+
+  function automatic bit has_text(input string path, input string part);
+    for (int i = 0; i + part.len() <= path.len(); i++)
+      if (path.substr(i, i + part.len() - 1) == part)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // MBIST order of the macros, found from the instance path
+  function automatic int macro_of(input string path);
+    for (int k = 0; k < 4; k++) begin
+      if (has_text(path, "g_bank[0]") && has_text(path, $sformatf("g_macro[%0d]", k)))
+        return k;
+      if (has_text(path, "g_bank[1]") && has_text(path, $sformatf("g_macro[%0d]", k)))
+        return 4 + k;
+    end
+    if (has_text(path, "u_train_table.u_table0"))
+      return 8;
+    if (has_text(path, "u_train_table.u_table1"))
+      return 9;
+    if (has_text(path, "u_dbp_sampler"))
+      return 10;
+    for (int k = 0; k < 3; k++)
+      if (has_text(path, $sformatf("g_table[%0d]", k)))
+        return 11 + k;
+    return -1;
+  endfunction
+
+endpackage
+
+// A write to one address of a pair also lands on the other, as if one address bit were held.
+module macro_fault_256x128;
+  int macro = -1;
+
+  initial
+    macro = pfe_tb_faults::macro_of($sformatf("%m"));
+
+  always @(pfe_tb.read_fault) begin
+    if (pfe_tb.read_fault && pfe_tb.fault_macro == macro) begin
+      case (macro)
+        0: force fakeram_256x128.rd_out[0] = 1'b1;
+        1: force fakeram_256x128.rd_out[45] = 1'b0;
+        2: force fakeram_256x128.rd_out[90] = 1'b1;
+        3: force fakeram_256x128.rd_out[127] = 1'b0;
+        4: force fakeram_256x128.rd_out[17] = 1'b1;
+        5: force fakeram_256x128.rd_out[64] = 1'b0;
+        6: force fakeram_256x128.rd_out[101] = 1'b1;
+        7: force fakeram_256x128.rd_out[126] = 1'b0;
+        8: force fakeram_256x128.rd_out[31] = 1'b1;
+        9: force fakeram_256x128.rd_out[96] = 1'b0;
+        default: ;
+      endcase
+    end else begin
+      case (macro)
+        0: release fakeram_256x128.rd_out[0];
+        1: release fakeram_256x128.rd_out[45];
+        2: release fakeram_256x128.rd_out[90];
+        3: release fakeram_256x128.rd_out[127];
+        4: release fakeram_256x128.rd_out[17];
+        5: release fakeram_256x128.rd_out[64];
+        6: release fakeram_256x128.rd_out[101];
+        7: release fakeram_256x128.rd_out[126];
+        8: release fakeram_256x128.rd_out[31];
+        9: release fakeram_256x128.rd_out[96];
+        default: ;
+      endcase
+    end
+  end
+
+  always @(posedge fakeram_256x128.clk) begin
+    if (pfe_tb.address_fault && pfe_tb.fault_macro == macro && fakeram_256x128.ce_in && fakeram_256x128.we_in) begin
+      fakeram_256x128.mem[fakeram_256x128.addr_in ^ pfe_tb.address_fault_mask] <= fakeram_256x128.wd_in;
+      pfe_tb.address_fault_writes++;
+    end
+  end
+endmodule
+
+module macro_fault_256x32;
+  int macro = -1;
+
+  initial
+    macro = pfe_tb_faults::macro_of($sformatf("%m"));
+
+  always @(pfe_tb.read_fault) begin
+    if (pfe_tb.read_fault && pfe_tb.fault_macro == macro) begin
+      case (macro)
+        11: force fakeram7_256x32.rd_out[5] = 1'b0;
+        12: force fakeram7_256x32.rd_out[18] = 1'b1;
+        13: force fakeram7_256x32.rd_out[31] = 1'b0;
+        default: ;
+      endcase
+    end else begin
+      case (macro)
+        11: release fakeram7_256x32.rd_out[5];
+        12: release fakeram7_256x32.rd_out[18];
+        13: release fakeram7_256x32.rd_out[31];
+        default: ;
+      endcase
+    end
+  end
+
+  always @(posedge fakeram7_256x32.clk) begin
+    if (pfe_tb.address_fault && pfe_tb.fault_macro == macro && fakeram7_256x32.ce_in && fakeram7_256x32.we_in) begin
+      fakeram7_256x32.mem[fakeram7_256x32.addr_in ^ pfe_tb.address_fault_mask] <= fakeram7_256x32.wd_in;
+      pfe_tb.address_fault_writes++;
+    end
+  end
+endmodule
+
+module macro_fault_64x256;
+  int macro = -1;
+
+  initial
+    macro = pfe_tb_faults::macro_of($sformatf("%m"));
+
+  always @(pfe_tb.read_fault) begin
+    if (pfe_tb.read_fault && pfe_tb.fault_macro == macro)
+      force fakeram7_64x256.rd_out[200] = 1'b1;
+    else
+      release fakeram7_64x256.rd_out[200];
+  end
+
+  always @(posedge fakeram7_64x256.clk) begin
+    if (pfe_tb.address_fault && pfe_tb.fault_macro == macro && fakeram7_64x256.ce_in && fakeram7_64x256.we_in) begin
+      fakeram7_64x256.mem[fakeram7_64x256.addr_in ^ pfe_tb.address_fault_mask[5:0]] <= fakeram7_64x256.wd_in;
+      pfe_tb.address_fault_writes++;
+    end
+  end
+endmodule
+`endif
