@@ -474,8 +474,11 @@ runs record.
      - The ECO splits every net with a scan-enable pin over 240 ps into
        groups of at most 24 loads along the longer side of their box, each
        driven by a BUFx4f at its centroid (32 nets and 111 buffers on F3's
-       layout, no pin over on estimates). The stitch still builds the wide
-       nets; limiting their fanout there is open.
+       layout, no pin over on estimates). From release 1.2 the stitch caps
+       the fanout at its cause: the scan-enable pins are cut by location
+       into groups of at most 24, each behind a BUFx4f at its centre, and
+       the resizer buffers ``scan_en`` into the 512 group drivers. The
+       ECO's split stays as a guard.
      - sign-off's electrical check
    * - K10
      - The tree builder hangs a few registers on nets that also drive clock
@@ -949,3 +952,269 @@ Open after release 1.1: K9 (the stitch does not cap scan-enable fanout), K17
 (gate enables on the worst setup paths), the small margins of the routed
 skew (1.5 ps) and of hold at FF (2.3 ps), and the global-route difference of
 run F4.
+
+Release 1.2 plan: an ECO-ready base
+-----------------------------------
+
+Release 1.2 keeps the function and every target of release 1.1 and adds
+what a block needs before a late fix can be taken by metal alone: spare
+cells, an MBIST whose fail path is under test, and tests for the mutants
+that survived F10's draw. Since the whole flow runs again, the scan
+stitch also caps scan-enable fanout at its cause (K9).
+
+MBIST fail path
+~~~~~~~~~~~~~~~
+
+No run of release 1.1 had a faulty macro, so the fail values of
+``MBIST_STATUS`` were derived from the RTL and never seen. The testbench
+now plants faults in the macro models, in runs built with
+``MBIST_FAULTS``: a read-data bit of each of the 14 macros held at 0 or 1,
+and in one macro of each master an alias, every write also landing on the
+address with one bit inverted. Modules bound into the macro models plant
+them, because the mutant runs simulate a flattened netlist in which only
+the macro instances keep their names. Each run must read that macro's fail flag alone with
+the expected first failing address, then pass a second test after the
+release. These runs reach inside the design, which the main bench must not
+(sign-off's design check, and the gate-level simulations would not find the
+names), so they form an extra bench of the same top, which counts for
+coverage and mutants. The own gate-level MBIST simulation of the hand-off
+netlist plants a stuck read bit in one macro of each master the same way.
+The interface document lists the faults that March C- reports and those it
+cannot (section Faults that March C- reports).
+
+Mutant 18 of F10's draw inverted ``bist_check_q`` in the wrapper of
+dead-block counter table 2. The controller samples a wrapper's fail flag
+three cycles after a read, which is the one cycle in which the good
+wrapper's check enable is high, so with the mutant the flag is low in
+every cycle the controller looks at and MBIST can never report a fault in
+that macro. With no faulty macro in any run, the good and mutated designs
+behave alike at every port. The proof that would set the mutant aside cuts
+the macro out, which frees its read data, so it could not show the mutant
+harmless either. This is a hole in the bench, not in the design: the new
+fail-path runs of macro 13 read 0x...0002 where 0x...8002 is expected with
+the mutant applied by hand, and pass without it.
+
+Mutant 112 of F10's draw held the "two or more footprint lines" condition
+of ``train_table`` at 1, so every training write-back that missed the table
+was stored, a region of one line too. No run had retired a one-line region
+and missed in it again. ``test=prediction`` now retires four one-line
+regions whose fills fail and misses on another line of each, which must
+send no prefetch read (the mutant sends one), and two two-line regions in
+the same check must send exactly their two lines. In run B1 (the same draw
+as F10's) the benches catch 30 of 30 mutants and 20 of 20 in control logic,
+mutant 18 by the fault runs of macro 13 and mutant 112 by
+``test=prediction``. Sign-off counts an extra bench for coverage and
+mutants but not at a release, where the main bench alone catches 29 of 30.
+
+Spare cells
+~~~~~~~~~~~
+
+The specification (section Spare cells) gives the kinds and the placement.
+The choices that the trials below decided:
+
+- Spare flops are on ``clk`` and in the chains. A flop whose clock is tied
+  off is an unclocked register, which sign-off's constrained check does not
+  allow, and a spare clock gate with its enables tied would hold its clock
+  constant in the timer in the same way. The cost is clock power, about
+  2 uW a flop at TT on F10's figures (1.07 uW of internal power for a free
+  flop with quiet data, and its share of the leaf wire), so the 156 spare
+  flops cost about 0.3 mW of the 0.32 mW that release 1.1 left under the
+  goal.
+- A triangular lattice covers the plane with the fewest points for a given
+  reach. At a 32 um pitch (18.5 um at most to a point) the readiness at
+  global route left 0.4 um of the 20 um target for delay cells, so the
+  release uses 30 um (17.3 um) and edge groups for cells further than
+  17.5 um from a full group.
+- Gates and ties are dont_touch. The dplace stage's tie repair, which gives
+  every tied pin of the design its own tie cell, leaves the spares' tie
+  nets alone because they are dont_touch too, and the stitch's clean-up of
+  buffers without loads skips dont_touch cells. The spare flops' scan pins
+  are left open until the stitch, because odb refuses to disconnect a pin
+  from a dont_touch net.
+
+Sign-off's structure, equivalence and crossing checks passed on a stitched
+placement with the spares (trial G2), so the spares need no entry in the
+configuration.
+
+Metal-only changes on the routed block
+--------------------------------------
+
+Release 1.2 places spare groups (``spare_g*``) across the core, with their
+gate inputs tied low in their group, their outputs open, the gates
+dont_touch and the spare flops on ``clk``. The release after it is to take
+spares for a functional fix by changing metal only. Such a change keeps
+every cell, fill included, in the place it has in the frozen database
+(sign-off's ``[frozen]`` with ``base_layers``), and it should rewire only
+the nets that it names. We measured what the router costs for a change of a
+few dozen nets, on copies of run F10's final database, and drafted the
+stage that the next release will use.
+
+How the router treats a routed block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+OpenROAD's detailed router sees that a database already holds routed nets
+and runs its first three iterations in an incremental mode, in which a net
+that kept its wires is not ripped up and only nets without wires are
+routed. From the fourth iteration on it repairs markers as usual, and may
+then reroute kept nets next to a marker. Every iteration still sets up and
+checks a worker for every box of the die, whatever the number of nets to
+route, so a single pass over the block costs about as much as the first
+iteration of a full route. A change of 36 nets advanced through its first
+iteration at 10% in 6.2 minutes on 4 threads, about the same rate per thread as
+run F10's ECO rounds with 22,573 nets without wires. The router also needs
+about 33 GB at 4 threads, as at 14.
+
+The timing ECO strips every net on a pin with an M2 shape before its route
+(K13). That reroutes about 23,000 nets, a third of the block, and its
+route costs as much as the route stage. It is the wrong tool for a
+metal-only change, which must leave untouched nets alone.
+
+Measured figures
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 12 14 14 22
+
+   * - run or trial
+     - nets without wires
+     - threads
+     - route time
+     - violations, stops
+     - untouched nets rewired
+   * - F10 route stage (every net)
+     - 73,322
+     - 14
+     - 68.3 min (14.4 h CPU)
+     - 0, none
+     - (all routed)
+   * - F10 ECO round 1 (M2 strip)
+     - 27,548 (22,573 on M2-shape pins)
+     - 14
+     - 76.5 min (16.5 h CPU)
+     - 0, none
+     - 22,573 by design
+   * - F10 ECO round 2 (M2 strip)
+     - 25,791 (23,805 on M2-shape pins)
+     - 14
+     - 66.1 min (14.2 h CPU)
+     - 0, none
+     - 23,805 by design
+   * - trial M1: 18 load moves, touched nets only
+     - 36
+     - 4
+     - stopped after 10% of the first iteration (6.2 min)
+     - 0 at 10%, none
+     - not measured
+   * - trial M2: the stage, 18 load moves and two spares
+     - 40
+     - 4
+     - first iteration 53.9 min (3.5 h CPU), stopped 5 min into the second
+     - 1,017 after the first iteration, none
+     - not measured on a route (see below)
+
+Trials M1 and M2 ran on copies of F10's final database. M1 moved 18 loads,
+one in each sixth of the die's width and third of its height, from a
+buffer's output net to its input net (36 nets, function unchanged). M2 is
+the stage below on a scratch copy to which two spare buffers were added on
+the sites of two decap cells (F10 has no spares), with the same 18 moves
+and one load moved onto each spare's output. The ECO's own approach, with
+the M2 strip, was not run again at 4 threads: its cost is the route of
+about 23,000 nets, which F10's two rounds measured on this block.
+
+The first iteration of trial M2 ended with these markers, 235 of them
+shorts::
+
+    [INFO DRT-0199]   Number of violations = 1017.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+    Metal Spacing      112    341      0     20      0      7      0      0      0      6      0
+    Short                0     65      3     61      0     33      0     14      4     55      0
+    [INFO DRT-0267] cpu time = 03:32:32, elapsed time = 00:53:51, memory = 32921.00 (MB), peak = 34091.20 (MB)
+
+Their sites were not read, since the router writes its marker report only
+at the end. The second and third iterations are incremental passes over the
+whole die as well, so the route would have taken more than two hours at 4
+threads, and it was stopped. Trial M1, without the spares, had no marker at
+10%, and M2 had none at 10% and 342 at 30%, so whether the markers come from
+the spares dropped under F10's wiring or from the 40 nets routed between
+fixed neighbours is open. Without a finished route, neither the rewiring of
+untouched nets by the marker repair nor the timing effect was measured. The
+stage's steps after the route (the check of the cells, the count of rewired
+nets, the extraction and the slack figures) ran in a copy of the stage with
+the detailed route left out, on the connected and stripped database.
+
+The metal-only stage
+~~~~~~~~~~~~~~~~~~~~
+
+``flow/metal_eco.tcl`` reads the frozen release's routed database and a
+change file of lines ``connect INSTANCE/PIN NET``. A spare may change any
+pin, and any other cell may only move an input, which is how a load goes
+over to a spare's output. Named nets that do not exist are made. The
+spares and their tie nets are dont_touch, which odb enforces on
+connection, so the mark is lifted around each connection and set again.
+Only the nets that the change touches lose their wires, between
+``global_route -start_incremental`` and ``-end_incremental``, and the
+detailed router then routes them. No cell is added or moved, so there is
+no fill step. The stage fails if any cell differs from the base, counts the
+untouched nets whose wires changed, extracts its route and reports slack
+at SS and FF. A stop on a pin without access point (DRT-1231) fails the
+stage with the pins named, because the timing ECO's answers to it (the M2
+strip, the reroute of every net) are not metal-only.
+
+``flow/metal_eco.mk`` is not included by the Makefile yet. It rebuilds the
+frozen release in ``build/pfe_base``, writes the change's database as
+``build/pfe/6_final.odb``, writes the GDS and hand-off views from it with
+the finish script, and runs sign-off with ``signoff/pfe_metal_eco.toml``.
+That configuration includes ``signoff/pfe.toml``, whose ``[files]`` an
+including file cannot override (``files.odb is already set, to another
+value, by an included file``), which is why the change's database takes the
+release's names and the base moves. Its ``[frozen]`` table starts from
+``build/pfe_base/6_final.odb`` and keeps ``base_layers``, ``placement``,
+``clock_tree``, ``ports``, ``pins``, ``pin_order`` and ``outline``, and the
+layers V7, M8, V8 and M9, which carry only the supply mesh. It lists no
+``except``: sign-off fails an entry that matches no change, and a change of
+gates needs none. A fix that takes a spare flop onto another leaf net, or a
+spare clock gate into the tree, changes the clock tree and must list that
+spare under ``except`` with its reason.
+
+Sign-off's frozen check was run on that connected and stripped database of
+trial M2, from a scratch project folder whose ``build/pfe`` and
+``build/pfe_base`` are links to the scratch databases, so the project's
+configuration is used as it is::
+
+    signoff run signoff/pfe_metal_eco.toml --only frozen -j 2 --out .../frozen
+    PASS  frozen       11 of 11 items passed, 95 s
+
+Its figures are 0 cells moved, removed or resized and 38 nets rerouted, all
+of them nets that the change names (the two new spare output nets have no
+wires yet); a comparison of the two DEFs that the check wrote found no
+untouched net with other wiring. It counts the two spares as added cells,
+since the dummy spares had no connection in the scratch base and the check
+counts only cells with pins. Release 1.2's spares have their inputs tied, so
+they will be in the start's netlist. With F10's own database as the start
+(no spares, two decaps), the check fails as it should::
+
+    FAIL  frozen       10 of 11 items passed, 95 s
+            fail base_layers: 6 changes: FILLER_475_3670 (DECAPx10_ASAP7_75t_L gone from 200.772 130.14 MX), ...
+
+Open
+~~~~
+
+- A pass over the block costs about an hour at 4 threads, however small
+  the change, and a change that leaves markers costs at least three passes. A
+  route that holds every untouched net fixed (the untouched nets written as
+  special nets in a scratch DEF, the changed nets routed there and their
+  wiring spliced back) was not tried.
+- The cause of trial M2's 1,017 markers, and whether the marker repair from
+  the fourth iteration on rewires kept nets, are open. The stage counts
+  untouched nets whose wire length or number of wire records changed, and
+  does not fail on them.
+- The ECO's approach with the M2 strip was not run again on the copy at 4
+  threads.
+- The functional patch (RTL in ``eco/``, the netlist in
+  ``build/pfe/1_synth.v``), the own simulations and metrics on the changed
+  netlist, and the stage's place in ``make signoff`` are for the release
+  that uses it.
+- DRT-1231 on a kept wire (K13) has no metal-only answer yet. It did not
+  come in the part of trial M2 that ran, but the stops of K13 came in the
+  third iteration, which M2 did not reach.

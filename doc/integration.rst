@@ -489,6 +489,10 @@ the release notes.
      - ``pfe_top_scan_chains.txt``
      - layout session, traced through the netlist of the database
      - pattern generation and the tester program
+   * - spare cells
+     - ``pfe_top_spares.csv``
+     - project script, read from the final DEF
+     - a metal-only ECO
 
 Each corner session loads the cells of that corner alone. With several
 corners loaded, every view would get the slow corner's clock-to-output
@@ -530,6 +534,33 @@ latch adds no shift cycle, so a bit leaves a chain after as many tester clock
 edges as the chain has flops. The session traces the chains from the final
 netlist and fails when one breaks, forks, ends on another port or differs from
 the stitch.
+
+Spare cells
+~~~~~~~~~~~
+
+From release 1.2 the block carries spare cells for a metal-only change:
+groups of two-input and complex gates, inverters, a multiplexer (AO22x1),
+delay and drive buffers, two scan flops, a clock gate and tie cells, spread
+over the standard-cell area so that every register and gate has at least
+two spare flops, four two-input gates, two inverters and two delay cells
+within 20 um. The specification (section Spare cells) gives the plan.
+``pfe_top_spares.csv`` lists every spare as ``instance, kind, master,
+x_um, y_um, orientation``, with the centre of the cell in block
+coordinates. Every spare instance name begins with ``spare_``.
+
+The spare gates are in the netlist and in every view. Their inputs are tied
+low inside their group and their outputs are open, so they are constant
+and never switch, and they carry no timing arc that matters to the SoC.
+The spare flops are on ``clk`` and on the scan chains, with their data
+input tied low, so the chain lengths of the scan chain file include them
+and the tester shifts them like any other flop. They draw clock power like
+any free-running flop.
+
+A fix by metal only is made by the block's owners and delivered as a new
+release of the same outline, pins and base layers. It takes the nearest
+spares, reconnects their pins on metal, reroutes the touched nets and is
+signed off again, so the SoC takes every view of that release together.
+The SoC never edits the spares itself.
 
 The TAP and MBIST register map that goes with these views is given in the
 interface document (section Test access port). The kit's own files (the

@@ -874,8 +874,11 @@ chains:
   and both its ends are on ``clk``. A lockup latch (DLLx1, on the launching
   flop's clock) sits at each crossing: two chains hold four in runs F3 and F5.
 - ``scan_in[c]`` and ``scan_out[c]`` get a BUFx2 at the port and lie near
-  their chain's ends. ``scan_en`` reaches every scan flop and every clock
-  gate through a buffer tree.
+  their chain's ends. The scan-enable pins of the flops are cut by location
+  into groups of at most 24, each driven by a BUFx4f at its centre, and
+  ``scan_en`` reaches those drivers and every clock gate through a buffer
+  tree. Left to the resizer, the net became leaves of 60 to 90 flops whose
+  routed wires broke the slew limit (design review, K9).
 - No chain ends on a synchronizer's first stage.
 
 ASAP7's SDFHx1 has only an inverted output, so every flop of a chain inverts
@@ -971,8 +974,11 @@ synthesized and the final netlist. A project script also runs MBIST on the
 hand-off netlist, in Icarus with the kit's cells from their Liberty and the
 macros' behavioural models. It releases the three resets, reads IDCODE,
 raises the run level through ``MBIST_CTRL`` and reads ``MBIST_STATUS`` until
-busy is 0, and it fails unless done is 1 and all 14 fail flags are 0. The
-kit's fakeram models OR the write data into the word, so the script's copies
+busy is 0, and it fails unless done is 1 and all 14 fail flags are 0. It
+then holds one read-data bit of macros 5, 10 and 12 (one of each master) in
+turn, each time expecting the whole status to show that macro's flag alone
+with first failing address 0, and a clean test after the release. The kit's
+fakeram models OR the write data into the word, so the script's copies
 write it as the macro does.
 
 Model checking
@@ -1154,13 +1160,23 @@ feedthrough, and the counters against the events seen.
        and useful 0 in every active slot, a write-back of low confidence that
        must replace the stored footprint, and a prefetch of a requester
        issued in the cycle of one of its first uses, in requester indices 1
-       to 15.
+       to 15. Retired regions of one line whose fills fail must leave no
+       footprint, so a later miss in each sends no prefetch read, while
+       retired regions of two lines send exactly their two.
+   * - ``test=mbist_fail +macro=K``
+     - Extra bench, K = 0 to 13: read-data bit of macro K held at 0 or 1
+       through a test, then a clean test.
+   * - ``test=mbist_address +macro=K``
+     - Extra bench, K = 5, 10, 13: every write of macro K also lands on the
+       address with one bit inverted, then a clean test.
 
-The bench does not cover the first failing address of a faulty macro, the
-exact cycle of a counter clear against an event, an injection when both banks
-write in one cycle, or dead-block predictions against the model, because none
-of these can be seen at the ports without internal timing or a faulty macro
-model.
+The fault runs reach into the macro models, which the main bench must not,
+so they are built with ``MBIST_FAULTS`` defined as an extra bench of the same
+top. Sign-off counts an extra bench for coverage and mutants, but not at a
+release. The bench does not cover the exact cycle of a counter clear against
+an event, an injection when both banks write in one cycle, or dead-block
+predictions against the model, because none of these can be seen at the
+ports without internal timing.
 
 Sign-off's mutant draw on this bench (``--only lock,design,bench,mutants``
 on commit 049ea3d) caught 29 of 30 mutants over all modules and 20 of 20 in
@@ -1185,6 +1201,17 @@ cannot be told from the design at the ports:
   ports do, because MBIST holds traffic and every March element reads back
   what the one before it wrote. Only a faulty macro tells them apart, as
   with the first failing address above.
+
+Release 1.2 answers both survivors with tests (run B1, ``--only
+lock,design,bench,coverage,mutants`` on the tree of commit f072d20, the
+same draw as run F10's). The fault runs of macro 13 catch the inverted
+check (mutant 18), and the retired one-line regions of ``test=prediction``
+catch the ``train_table`` mutant (112), which stored the footprint of every
+region that missed the table. The benches catch 30 of 30 over all modules
+and 20 of 20 in control logic, and the main bench alone 29 of 30 and 20 of
+20, since mutant 18 needs a faulty macro. Coverage of all runs is 98.5%
+of lines (1,825 of 1,852) and 95.7% of branches (729 of 762), and of the
+main bench alone 98.4% and 95.5%.
 
 Line and branch coverage of all runs together on commit 049ea3d is 98.4%
 (1,805 of 1,835 lines) and 97.3% (729 of 749 branches), with no exclusion,
@@ -1382,6 +1409,100 @@ each clock edge of every fakeram, which is 2 x 1.345 pJ x 937.5 MHz =
 that each macro's power in the full-load workload is at least the
 specification's figure, and only a shortfall (a gated or idle macro) would
 be added on top.
+
+Spare cells
+-----------
+
+The block carries spare cells so that a late functional fix can be made by
+changing metal only. A fix of this block is most often a change of a few
+gates in one cone, a new register or a few, or a timing repair of a path
+that the change lengthens, so the spares follow those classes and the cell
+histogram of the final netlist (release 1.1, run F10):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 16 36
+
+   * - kind
+     - cells in a full group
+     - F10 netlist
+     - use in a fix
+   * - two-input gate
+     - 2 NAND2x1, 2 NOR2x1, XOR2x2, XNOR2x2
+     - 3,103 NOR2, 2,209 NAND2, 2,521 XOR2, 2,257 XNOR2
+     - a changed condition, a synchronous reset in front of a spare flop
+   * - complex gate
+     - AO21x1, OA21x2
+     - 8,166 AO21, 2,457 OA21
+     - the commonest cells of the netlist, a term added to a condition
+   * - multiplexer
+     - AO22x1
+     - 755
+     - the kit has no MUX2 cell, and synthesis builds each multiplexer as an
+       AO22 with an inverter
+   * - inverter
+     - 2 INVx1
+     - 7,178
+     - polarity, with the inverted output of a spare flop
+   * - flop
+     - 2 SDFHx1
+     - 12,113
+     - a new register, the block's only scan flop
+   * - delay
+     - 2 BUFx2
+     - 2,782, and 4,067 hold buffers
+     - hold repair, with the cell that the flow's hold repair uses
+   * - buffer
+     - BUFx4f
+     - 365
+     - setup repair of a long or loaded net
+   * - clock gate
+     - ICGx1
+     - 293
+     - a gated register group for a new function
+   * - tie
+     - TIEHIx1, and the group's TIELOx1
+     - 152 TIEHI
+     - a constant
+
+A full group holds all of these, 20 cells in 2.46 um2 with its two
+tie-low cells. A logic group leaves out the flops, the clock gate and the tie-high
+cell. Every gate input of a group is tied to one of its TIELOx1 cells, at
+most 16 inputs a tie cell, and every output is open. Gates and ties are
+dont_touch, so no repair resizes, moves or removes them.
+
+Spare flops are handled apart, because the tree builder stops on a register
+that it may not touch. A spare flop takes its clock from ``clk`` at the
+spare stage and becomes a free sink of the tree. Its data input is tied low,
+and the scan stitch puts it on a chain like every other scan flop, so the
+16 chains stay within 0.12% of their mean. An ECO that takes a spare flop
+connects its data input, keeps its place in the chain and its clock, and
+moves its clock pin to a gated leaf net only where the new register belongs
+to a gated group. The flop has no reset pin, like every register of the
+block, so a synchronous reset goes through a spare NOR2 or AND2 in front of
+its data input. Its output is inverted, and a spare inverter gives the true
+value.
+
+The spare stage runs after global placement, ahead of the scan stitch. It
+reads the core, the macros with their 2 um halo and the placement
+blockages from the database, and puts a full group on every point of a
+triangular lattice of 30 um pitch, which no point of the plane is further
+than 17.3 um from. A point inside a keep-out moves to the nearest free
+three-row box within 12 um or is dropped. Where the placed cells cover more
+than 35% of a window around the point, a logic group is added halfway to
+the next lattice point of its row. Last, every placed cell that is still
+further than 17.5 um from a full group gets one at the nearest free box
+within 14 um. The 2.5 um left to the 20 um target cover the spread of a
+group's cells around its centre and the moves of legalization. Cells that global placement left over a macro count from the
+macro's edge, where legalization will put them.
+
+Readiness is measured on the final layout by a project script. For every
+register and logic cell it counts the spares of each kind within 20 um,
+centre to centre: at least two flops, four two-input gates, two inverters
+and two delay cells. The spares may take at most 3% of the standard-cell
+area. The script reports the distribution of the distance to the nearest
+spares of every kind, their area and their share of the power, and the
+hand-off carries the list of spares with their kind and place.
 
 Sizes and margins
 -----------------

@@ -22,8 +22,15 @@ all four modes at SS, TT and FF, with the locked limits beside it
 `build/` through every stage to the GDS, the hand-off views, the whole
 sign-off run and the own checks in one `make signoff` (4 h 43 min at 14
 threads, record `runs/2026-12-23-tenth-pass.rst`). Release 1.0 is commit
-6a05b0f, run F5. The commits after c77a1e5 change documents and run records
-only.
+6a05b0f, run F5.
+
+**The head is not a release.** It carries the work toward release 1.2, an
+ECO-ready base with the same function: spare cells for a metal-only fix,
+the scan stitch capping scan-enable fanout, the MBIST fail path under test
+and tests for the two mutants that survived F10's draw. The flow from the
+spare stage on differs from c77a1e5, and no release pass has run on the
+head yet; trials on it are recorded in `runs/2026-12-23-spare-trials.rst`.
+Every figure in the table below is still release 1.1's.
 
 ## Targets
 
@@ -59,9 +66,11 @@ Release 1.0's figures are in `doc/release.rst`.
 | bench coverage | 90% of lines and branches | coverage check passes; 98.4% of lines, 95.5% of branches | F10, c77a1e5 |
 | mutants | 26 of 30, 14 of 20 in control logic | mutants check passes; 29 of 30, 19 of 20 in control logic; survivors in the design review | F10, c77a1e5 |
 
-The testbench is locked from release 1.1 on, and its twelve runs and the
-power window are those of release 1.0, so every power figure is on the same
-activity. Every timing and power figure rests on the kit's typical-only
+The testbench was locked for release 1.1 and grows in 1.2: it gains 17
+MBIST fault runs as an extra bench and a check of retired one-line regions
+in `test=prediction`, and nothing that passed before was weakened. Its
+twelve main runs and the power window are those of release 1.0, so every
+power figure is on the same activity. Every timing and power figure rests on the kit's typical-only
 SRAM views and is an estimate where it touches a macro. The drop assumes a
 bump grid centred on the die, which integration must keep (specification,
 section Power grid, and integration notes, section Supply).
@@ -114,12 +123,12 @@ is installed (`$FLOW_HOME/platforms/asap7`).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, mutants and coverage checks, the flow through global placement and the scan stitch, sign-off's early checks on that database, the floorplan and scan check, and the power breakdown's test on bad inputs |
-| `make flow` | synthesis, floorplan, power grid, timing-driven placement, scan stitch, detailed placement, timing report and floorplan check, in `build/pfe/` |
+| `make ci` | the test command: sign-off's lock, design, bench, mutants and coverage checks, the flow through global placement, the spare cells and the scan stitch, sign-off's early checks on that database, the floorplan and scan check, and the tests of the power breakdown and the spare-cell check on bad inputs |
+| `make flow` | synthesis, floorplan, power grid, timing-driven placement, spare cells, scan stitch, detailed placement, timing report, floorplan check and spare-cell reach, in `build/pfe/` |
 | `make cts`, `make grt`, `make route`, `make eco`, `make final` | clock tree, global route, fill and detailed route, timing ECO in two rounds, GDS |
-| `make handoff` | the hand-off views in `build/pfe/handoff/`: GDS, abstract LEF with the supply straps, Liberty per corner (one session each), netlist with and without physical cells, SPEF, SDC per mode (each read back into a fresh OpenSTA), pin order and traced scan chains |
+| `make handoff` | the hand-off views in `build/pfe/handoff/`: GDS, abstract LEF with the supply straps, Liberty per corner (one session each), netlist with and without physical cells, SPEF, SDC per mode (each read back into a fresh OpenSTA), pin order, traced scan chains and the spare-cell list |
 | `make signoff` | everything from a clean checkout to the GDS, then the whole sign-off run beside the hand-off views and the own simulations, and last the metrics, which read sign-off's power report |
-| `make own-checks` | the scan shift simulation, MBIST through the TAP and the four-state check on the hand-off netlist (`make own-sims`), and the target metrics, the floorplan check and the power breakdown on the final layout (`make own-metrics`) |
+| `make own-checks` | the scan shift simulation, MBIST through the TAP with its fail path and the four-state check on the hand-off netlist (`make own-sims`), and the target metrics, the floorplan check, the spare-cell reach and the power breakdown on the final layout (`make own-metrics`) |
 | `make power-breakdown` | sign-off's power report of the final layout by group, clock gate and ungated module, in `build/pfe/reports/power_breakdown.txt` |
 | `make bench` | sign-off's lock, design and bench checks |
 | `make model` | both Murphi models (outside CI) |
@@ -139,7 +148,7 @@ latches where run F5 has 4).
 | `model/` | the Python reference model, its case generator, and the Murphi models |
 | `constraints/` | one SDC per mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, driven by `flow/flow.mk` |
-| `scripts/` | the floorplan and scan check, the bump feed points for the drop analysis, the scan shift and MBIST simulations, the four-state check and the target metrics |
+| `scripts/` | the floorplan and scan check, the bump feed points for the drop analysis, the scan shift and MBIST simulations, the four-state check, the target metrics and the spare-cell check |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
 | `doc/` | specification, interface, design review, integration notes and release notes |
 | `runs/` | the table of runs, their records, report excerpts and the layout picture |
