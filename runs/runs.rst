@@ -14,7 +14,7 @@ and the F5 rows those of the fifth, the release run of 1.0. The T rows are
 trials of the tree stage alone on F5's placement, and the F6 rows the
 stages of the sixth pass, the release 1.1 candidate. The E rows are trials
 of the ECO and sign-off alone, on F8's databases up to the route stage, and
-the F10 rows the stages of the tenth pass, the release run of 1.1.
+the F10 rows the stages of the tenth pass, the release run of 1.1. The G rows are trials of the release 1.2 flow with spare cells.
 
 .. list-table::
    :header-rows: 1
@@ -503,3 +503,25 @@ the F10 rows the stages of the tenth pass, the release run of 1.1.
      - 71,242
      - 10,621.4
      - `tenth pass <2026-12-23-tenth-pass.rst>`_
+   * - G2
+     - 72c8681
+     - spare stage, stitch, tree and global route, 32 um lattice
+     - +11.5 (global route)
+     - 0
+     - -6.6 (SS), -17.1 (FF), before the ECO
+     - 0
+     - n/a
+     - 72,652
+     - 10,736.9
+     - `spare trials <2026-12-23-spare-trials.rst>`_
+   * - G3
+     - 2df1e97
+     - every stage to the GDS, no sign-off
+     - +31.9 (flow's extraction)
+     - 0
+     - +12.2 (SS), +2.4 (FF)
+     - 0
+     - 0 router violations
+     - 73,719
+     - 10,831.3
+     - `spare trials <2026-12-23-spare-trials.rst>`_
