@@ -74,7 +74,7 @@ Review of the plan
        table is read in every cycle and updates never get the port.
      - minor
      - One counter cycle in eight is kept for updates. A lookup in that
-       cycle keeps the line's old predicted-dead bit.
+       cycle gets no prediction.
      - ``test=workload`` (full throughput with prediction on)
    * - R7
      - ``rst_n`` alone in mid-traffic: an old fill with tag 3 arrives after
@@ -339,8 +339,8 @@ Changes after review
        low entries are refilled and issued again and again, and a read in a
        high entry waited 5,000 cycles in simulation.
      - serious
-     - Within each class the issue unit starts its search after the entry it
-       loaded last and wraps round.
+     - Within each class but the prefetches the issue unit starts its search
+       after the entry it loaded last in any class and wraps round.
      - ``test=random``; ``test=workload``
    * - C4
      - Entry e's write-back is taken at edge a and e is freed. A new miss
@@ -926,7 +926,7 @@ targets of release 1.1:
   49.6% in 1.0.
 - ``clk`` at SS on the tree's estimates: mean 326.8 ps, skew 46.1 ps; on
   the extraction of the last route: mean 323.6 ps, skew 58.5 ps (FF 185.7
-  and 35.7 ps); the SRAM groups 32.3 to 60.8 ps after the flops at FF,
+  and 35.7 ps); the SRAM groups 32.3 to 60.8 ps ahead of the flops at FF,
   reported apart. All within the targets of 350 and 60 ps.
 - Setup at SS +28.7 ps in func, capture and bist; hold +12.0, +7.2 and
   +2.3 ps at SS, TT and FF; 4,067 hold buffers (7,032 in 1.0).

@@ -144,8 +144,9 @@ At power-up the order is:
    memory controller's reset. ``trst_n`` must have been asserted, because
    the TAP drives the MBIST run level, and ``tap_tms`` is held at 1 on the
    first two rising edges of ``tck`` after it rises.
-3. With no fill to drain, ``fab_req_ready`` is first 1 at the 260th rising
-   edge of ``clk`` after the first edge that samples ``rst_n`` high.
+3. With no fill to drain, ``fab_req_ready`` is first sampled 1 at edge
+   E0 + 260, where E0 is the first rising edge of ``clk`` that samples
+   ``rst_n`` high.
 4. Software reads ``CLK_UP`` until it is 1, then ``STATUS`` until its ready
    bit is 1.
 
@@ -158,10 +159,11 @@ lost. The same holds for MBIST, so the SoC flushes or gives up the slice's
 dirty data before either.
 
 ``hresetn`` resets only the AHB slave. Configuration and counters are on
-``clk`` and survive it. The slave holds ``ahb_hreadyout`` low while it is in
-reset and until the third rising edge of ``hclk`` after ``hresetn`` rises,
-so a transfer addressed to it in that time stalls the bus. The interconnect
-should therefore not address the slice while only its ``hresetn`` is low.
+``clk`` and survive it. The slave holds ``ahb_hreadyout`` low while
+``hresetn`` is low and at the first three rising edges of ``hclk`` that
+sample it high, so a transfer addressed to it in that time stalls the bus.
+The interconnect should therefore not address the slice while only its
+``hresetn`` is low.
 
 ``trst_n`` resets only the TAP, with or without ``tck``. A test that is
 running stops, and the init walk follows.

@@ -109,8 +109,9 @@ reset.
        values, and the arrays are cleared by the init walk after the release.
        Dirty lines held in the tags are lost.
    * - ``hresetn``
-     - ``ahb_hreadyout`` is 0 and ``ahb_hresp`` is OKAY, and they stay so
-       until the third rising edge of ``hclk`` after ``hresetn`` rises.
+     - ``ahb_hreadyout`` is 0 with ``ahb_hresp`` OKAY while ``hresetn`` is
+       low and at the first three rising edges of ``hclk`` that sample it
+       high.
      - None on ``clk``: registers keep their values, and a register transfer
        already in its crossing is completed with its own address and data
        or not at all.
@@ -141,7 +142,7 @@ After the ``clk`` domain leaves reset, two things run in parallel:
   can meet the fill of a new read with the same tag.
 
 ``fab_req_ready`` stays 0 until both have ended. When no fill is left to
-drain, it is first 1 at the 260th rising edge of ``clk`` after the first edge
+drain, it is first sampled 1 at edge E0 + 260, where E0 is the first edge
 that samples ``rst_n`` high: two edges of the reset synchronizer, 257 of the
 init walk and one of the ready flop. A request presented in the first cycle
 in which ``fab_req_ready`` is 1 is accepted at that edge and handled like any
@@ -418,8 +419,10 @@ previous request was taken. Waiting requests are chosen in this order:
 3. other write-backs;
 4. prefetch reads, round-robin over the DRAM banks (address bits [14:11]).
 
-Within a class the entries take turns, starting after the entry loaded last,
-so no entry waits behind newer ones. The order holds when a request is
+Within each of the first three classes the entries take turns, starting after
+the entry loaded last in any class (prefetches included), so no entry waits
+behind newer ones. The prefetch reads of one DRAM bank take turns, starting
+after the entry of the prefetch loaded last. The order holds when a request is
 chosen. At an interval of 1 (or 0) the next request is chosen while the one
 presented still waits for ``mc_req_ready``, and it goes out next, even ahead
 of a write-back that a demand starts to wait for after the choice.
@@ -723,11 +726,12 @@ resets have ended, so software polls ``CLK_UP`` before the first access to a
      - 
      - Any write clears every counter and ``ERROR_LOG``.
 
-Counters are 32 bits wide and wrap. An event shows in its counter two ``clk``
-edges after the cycle in which it occurs, and a counter can advance by up to
-3 in one cycle (two banks, or a drop of each kind for ``DBP_UPDATE_DROPS``).
-Configuration registers and counters are on ``clk`` and are reset by
-``rst_n``, never by ``hresetn``.
+Bits outside the listed fields read 0, and the values written to them are
+ignored. Counters are 32 bits wide and wrap. An event shows in its counter
+two ``clk`` edges after the cycle in which it occurs, and a counter can
+advance by up to 3 in one cycle (two banks, or a drop of each kind for
+``DBP_UPDATE_DROPS``). Configuration registers and counters are on ``clk``
+and are reset by ``rst_n``, never by ``hresetn``.
 
 Test access port and BIST register map (west, ``tck``)
 ------------------------------------------------------
@@ -1337,7 +1341,9 @@ Resets and test
        in its crossing.
      - OKAY means the ``clk`` side performed the access (a write may then
        have been cleared by the reset), ERROR means it did not. The ERROR
-       comes once ``CLK_UP`` has read 0 for 16 ``hclk`` cycles in a row.
+       comes once ``CLK_UP`` has read 0 for 16 ``hclk`` cycles in a row. A
+       transfer whose request has not been raised when ``CLK_UP`` falls gets
+       the ERROR without that wait.
    * - ``hresetn`` falls while a register transfer is in its crossing.
      - The ``clk`` side performs it with its own address and data, or never
        sees it. Reset values are never written. The interrupted transfer gets
@@ -1345,12 +1351,14 @@ Resets and test
        the interrupted one has finished on the ``clk`` side.
    * - An AHB transfer while ``hresetn`` is low or in the first cycle after
        it rises.
-     - It gets wait states until the third ``hclk`` edge after the release
-       and is then served normally.
+     - It gets wait states through the first three ``hclk`` edges that
+       sample ``hresetn`` high and is then served normally.
    * - ``COUNTER_CLEAR`` in a cycle in which a counter event occurs.
-     - The counters are zeroed one ``clk`` cycle after the write is
-       performed, and events of that cycle are counted on top of the zero,
-       so none is lost. An error logged in that cycle wins over the clear.
+     - The counters and ``ERROR_LOG`` are cleared one ``clk`` cycle after
+       the write is performed. Counters keep the events from the cycle in
+       which the write is performed on ``clk``, and ``ERROR_LOG`` keeps the
+       errors from the cycle after it. An error in that first cycle
+       therefore stays counted while ``ERROR_LOG`` is cleared.
    * - ``ERROR_INJECT`` armed while both banks write a set in one cycle.
      - Only bank 0 takes the injection, and the arm bit clears. A write of
        ``ERROR_INJECT`` in the cycle of an injection wins over the clearing.

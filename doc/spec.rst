@@ -246,8 +246,8 @@ request (edge 0), when nothing stalls it.
    * - -1
      - accept
      - ``fab_req_valid`` and ``fab_req_ready`` are high. The prediction
-       request (signature {ID, addr[10:6]}, bank) goes to ``dbp_counters``
-       straight from the port.
+       request (signature {ID, addr[10:6]}, bank) for ``dbp_counters`` is
+       registered at edge 0.
    * - 0
      - C0
      - The request stands in the C0 register, or in the skid buffer while C0
@@ -362,8 +362,8 @@ For a demand, new or from a retry slot, the first row that applies decides:
    * - A victim exists and an entry is offered (with the reservation rule
        below).
      - Allocate. The victim way is written fill pending with the new tag,
-       RRPV 6, prefetched 0 and the prediction when known. ``VICTIM_READ`` if
-       the victim was dirty.
+       RRPV 6, prefetched 0, and the prediction when known, else dead 0.
+       ``VICTIM_READ`` if the victim was dirty.
    * - Otherwise (no entry, or every way fill pending).
      - Retry, waiting for a free entry.
 
@@ -386,9 +386,7 @@ Set writes and replacement
 Each operation writes its own set at W whenever anything in the set changes:
 state, reused bit, RRPV, predicted-dead bit, aging, or a way with a parity
 error. There is no separate hint buffer, so no update is ever dropped, and
-clean to dirty is always written. The write rewrites all 512 bits. The dead
-bit is written on a hit and on a demand allocation when the prediction is
-known, and a prefetched line is inserted with dead 0.
+clean to dirty is always written. The write rewrites all 512 bits.
 
 A way read with a parity error counts as invalid. The victim is the first of:
 
@@ -514,10 +512,11 @@ classes, highest first:
    by the data banks;
 4. one prefetch read chosen by ``bank_buffers``.
 
-Within a class the search starts at the entry after the one loaded last and
-wraps round, so no entry waits behind newer ones. A lowest-entry-first choice
-starved one entry for 5,000 cycles in simulation. The choice is registered a
-cycle ahead and checked again when it is loaded.
+Within each of the first three classes the search starts at the entry after
+the one loaded last in any class, prefetches included, and wraps round, so no
+entry waits behind newer ones. A lowest-entry-first choice starved one entry
+for 5,000 cycles in simulation. The choice is registered a cycle ahead and
+checked again when it is loaded.
 
 A read is marked issued, and a write-back sent, when it is loaded. A
 write-back counts as taken, which frees its entry and releases the demands
@@ -531,9 +530,10 @@ it has a waiting prefetch entry and its count is below ``BANK_CAP``, so one
 busy DRAM bank cannot take the channel's whole prefetch share, as with the
 bank-indexed buffers of ORAP (Section III-F). The choice is round-robin over
 the eligible banks, starting after the bank last issued, then the first waiting
-entry of that bank at or after the entry issued last. It takes three cycles
-and restarts after each prefetch issue, so prefetch requests are at least
-five cycles apart, closer than the default interval of 8.
+entry of that bank after the prefetch entry issued last, wrapping round. It
+takes three cycles and restarts after each prefetch issue, so prefetch
+requests are at least five cycles apart, closer than the default interval
+of 8.
 
 The interval sets the channel's share. One x16 LPDDR5X-7500 channel moves
 7500 MT/s x 2 bytes = 15 GB/s, shared by two slices, which is 7.5 GB/s or
@@ -605,6 +605,8 @@ Training table
 
 ``train_table`` serves the trigger's lookups and the write-backs of displaced
 regions, lookups first, one operation per set at a time, in admission order.
+When they share a set, a trigger's lookup and the write-back of the region
+that its miss displaced reach the table in either order. The order is free.
 An operation admitted in cycle a reads in a+1, compares in a+3, returns a
 lookup result in a+4, and writes in a+6. Nothing is admitted in a+5, when the
 write takes the port. A way is usable when it is valid with good parity, and
@@ -715,12 +717,18 @@ Prediction
 ~~~~~~~~~~
 
 A phase counter runs 0 to 7, held at 0 during reset and the init walk and for
-one cycle after. A prediction request in cycle t returns in cycle t+3, always
-and in order:
+one cycle after. The phase is 0 in cycle E0 + 258 after a reset of ``clk``
+(E0 is the first edge that samples ``rst_n`` high), and in the cycle after
+the init walk's last edge after a test. A demand accepted at edge e sends its
+prediction request in cycle e, so after a reset of ``clk`` the demands with
+e - E0 = 1 modulo 8 get no prediction while it is enabled.
+
+A prediction request in cycle t returns in cycle t+3, always and in order:
 
 - with prediction disabled in ``CTRL``: known, live;
-- in phase 7 or during the init walk: unknown, so the line keeps its old
-  predicted-dead bit (one request in eight under back-to-back demand);
+- in phase 7 or during the init walk: unknown, so a hit keeps the way's
+  predicted-dead bit and an allocation writes dead 0 (one request in eight
+  under back-to-back demand);
 - otherwise the three counters are read in t+1, and the line is predicted
   dead when their sum (0 to 9) is at least ``DEAD_THRESHOLD`` as sampled in
   t+2.
@@ -829,10 +837,11 @@ A reset of one domain alone
   walk runs before traffic resumes, because an aborted March leaves words
   that pass parity and look dirty.
 
-After a reset of ``clk`` the AHB crossing decides the fate of a transfer in
-flight from ``CLK_UP``: the ERROR comes only once ``CLK_UP`` has read 0 for 16
-``hclk`` cycles in a row, because a shorter 0 can be a reset that ended before
-the request reached ``clk``, and that request is then served.
+After a reset of ``clk`` the AHB crossing decides the fate of a transfer
+whose request has been raised from ``CLK_UP``: the ERROR comes only once
+``CLK_UP`` has read 0 for 16 ``hclk`` cycles in a row, because a shorter 0 can
+be a reset that ended before the request reached ``clk``, and that request is
+then served.
 
 Modes
 ~~~~~

@@ -46,7 +46,7 @@ Release 1.0's figures are in `doc/release.rst`.
 | setup at SS, 0.63 V, 100 C, 5% OCV, 32 ps | at least +20 ps in every mode (release 1.1) | met in all four modes: +28.7 ps in func, capture and bist, +862.7 ps in shift | F10, c77a1e5 |
 | hold at SS, TT and FF, 8 ps | no negative slack | met in every mode: +12.0 ps at SS, +7.2 ps at TT, +2.3 ps at FF | F10, c77a1e5 |
 | power at TT, workload window | at most 58.0 mW (release 1.1) | 57.677 mW (62.99 in release 1.0); goals check passes | F10, c77a1e5 |
-| `clk` insertion and skew at SS | mean at most 350 ps, skew at most 60 ps, on the tree and on the routed clock | tree: mean 326.8 ps, skew 46.1 ps (FF 186.1 and 36.8 ps); routed: mean 323.6 ps, skew 58.5 ps (FF 185.7 and 35.7 ps); SRAM groups apart, 32.3 to 60.8 ps after the flops at FF | F10, c77a1e5 |
+| `clk` insertion and skew at SS | mean at most 350 ps, skew at most 60 ps, on the tree and on the routed clock | tree: mean 326.8 ps, skew 46.1 ps (FF 186.1 and 36.8 ps); routed: mean 323.6 ps, skew 58.5 ps (FF 185.7 and 35.7 ps); SRAM groups apart, 32.3 to 60.8 ps ahead of the flops at FF | F10, c77a1e5 |
 | hold buffers | fewer than release 1.0's 7,032; under 10% of cell area | 4,067 buffers, 2.79% of the cell area | F10, c77a1e5 |
 | modes | func, shift, capture, bist | whole sign-off run in all four, SS, TT and FF | F10, c77a1e5 |
 | port budgets | west 480 ps, east 375, south 535, GPU 585 per side, AHB 1.25 ns, TAP and scan half period | in the SDCs at the mean clock arrival, sdc check passes; every one of 1,078 port registers within 18.2 ps of the mean clk arrival (limit 53.3 ps) | F10, c77a1e5 |
