@@ -161,9 +161,12 @@ dirty data before either.
 ``hresetn`` resets only the AHB slave. Configuration and counters are on
 ``clk`` and survive it. The slave holds ``ahb_hreadyout`` low while
 ``hresetn`` is low and at the first three rising edges of ``hclk`` that
-sample it high, so a transfer addressed to it in that time stalls the bus.
-The interconnect should therefore not address the slice while only its
-``hresetn`` is low.
+sample it high, so a transfer addressed to it in that time stalls the bus
+and is served after the release. The interconnect should therefore not
+address the slice while only its ``hresetn`` is low. ``ahb_hready`` must be
+high at one rising edge of ``hclk`` or more while ``hresetn`` is low at
+power-up, as the interconnect's default slave drives it, because the slave's
+record of a transfer taken in reset has no reset of its own.
 
 ``trst_n`` resets only the TAP, with or without ``tck``. A test that is
 running stops, and the init walk follows.

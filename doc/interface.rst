@@ -102,16 +102,18 @@ reset.
      - effect elsewhere
    * - ``rst_n``
      - ``fab_req_ready``, ``db_cmd_valid``, ``mc_req_valid`` and
-       ``mc_fill_ready`` are 0, and so are the ``db_cmd`` and ``mc_req``
-       payloads. The GPU feedthrough keeps passing data.
+       ``mc_fill_ready`` are 0 from the moment ``rst_n`` falls, so no
+       transfer is made at any edge while it is low. The ``db_cmd`` and
+       ``mc_req`` payloads are 0 from the first rising edge of ``clk`` after
+       the fall. The GPU feedthrough keeps passing data.
      - The miss queue, the training and prediction state, the configuration
        registers, the counters and the MBIST status return to their reset
        values, and the arrays are cleared by the init walk after the release.
        Dirty lines held in the tags are lost.
    * - ``hresetn``
-     - ``ahb_hreadyout`` is 0 with ``ahb_hresp`` OKAY while ``hresetn`` is
-       low and at the first three rising edges of ``hclk`` that sample it
-       high.
+     - ``ahb_hreadyout`` is 0 with ``ahb_hresp`` OKAY from the moment
+       ``hresetn`` falls, while it is low and at the first three rising edges
+       of ``hclk`` that sample it high.
      - None on ``clk``: registers keep their values, and a register transfer
        already in its crossing is completed with its own address and data
        or not at all.
@@ -429,7 +431,12 @@ of a write-back that a demand starts to wait for after the choice.
 
 A prefetch read that has been presented counts against its DRAM bank until
 its fill is taken, and a DRAM bank with ``BANK_CAP`` such reads issues no
-further prefetch. Choosing a prefetch takes three cycles and starts again
+further prefetch. With ``BANK_CAP`` at 0 no prefetch read is issued and no
+demand miss sends a probe, as with prefetch disabled in ``CTRL``. A prefetch
+entry that already waits when the cap becomes 0 goes out as a demand read if
+a demand merges into it, issues once the cap is raised, and is otherwise
+dropped without a read by the init walk after a test or a reset of ``clk``.
+Choosing a prefetch takes three cycles and starts again
 after each prefetch, so prefetch reads are at least five cycles apart. A
 prefetch entry that a demand has merged into before its read was presented
 goes out as a demand read (``mc_req_prefetch`` 0). The miss queue holds at
@@ -623,7 +630,7 @@ resets have ended, so software polls ``CLK_UP`` before the first access to a
      - RW
      - 2
      - [2:0] prefetch reads outstanding per DRAM bank. 0 stops prefetch
-       issue.
+       issue and the prefetch trigger.
    * - 0x01C
      - ``DEAD_THRESHOLD``
      - RW
@@ -977,11 +984,14 @@ this:
    run level has been 0 since the last start or since the ``clk`` domain
    left reset.
 2. The ``clk`` side sees the rise through a two-flop synchronizer and sets
-   busy. It drops ``fab_req_ready``, stops prefetch triggers, and waits until
-   both tag pipelines, the retry slots, the miss queue, the bank buffers, the
-   command FIFO and the memory-request register are empty. Requests
-   accepted before ``fab_req_ready`` fell are completed, so the memory
-   controller must keep returning fills.
+   busy. It drops ``fab_req_ready``, stops prefetch triggers and prefetch
+   issue, and waits until both tag pipelines, the retry slots, the bank
+   buffers, the command FIFO and the memory-request register are empty and
+   the miss queue holds nothing but prefetch entries whose read was never
+   issued, with the write-back of any dirty victim taken. Requests accepted
+   before ``fab_req_ready`` fell are completed, so the memory controller
+   must keep returning fills. The prefetch entries left are dropped by the
+   init walk after the test, so the drain ends whatever ``BANK_CAP`` holds.
 3. March C- runs, one access a cycle on every macro. The status is cleared
    one cycle after March C- starts.
 4. Busy falls once the last read has been checked. The init walk then
@@ -1351,8 +1361,12 @@ Resets and test
        the interrupted one has finished on the ``clk`` side.
    * - An AHB transfer while ``hresetn`` is low or in the first cycle after
        it rises.
-     - It gets wait states through the first three ``hclk`` edges that
-       sample ``hresetn`` high and is then served normally.
+     - Its address phase is taken, also at the first ``hclk`` edge after
+       ``hresetn`` falls, and kept through the reset. It gets wait states
+       through the first three ``hclk`` edges that sample ``hresetn`` high
+       and is then served normally: a ``clk``-domain register is read or
+       written (ERROR while ``CLK_UP`` reads 0), and ``ID`` and ``CLK_UP``
+       return their values.
    * - ``COUNTER_CLEAR`` in a cycle in which a counter event occurs.
      - The counters and ``ERROR_LOG`` are cleared one ``clk`` cycle after
        the write is performed. Counters keep the events from the cycle in
@@ -1368,6 +1382,15 @@ Resets and test
    * - MBIST started over the TAP during traffic.
      - As in section Running MBIST: accepted requests complete, then the
        test runs, then the init walk.
+   * - MBIST started while prefetch entries wait (``BANK_CAP`` 0, or their
+       DRAM banks at the cap).
+     - Their reads are not issued. The test starts once every other entry
+       has completed, and the init walk drops them.
+   * - ``rst_n`` falls while a fabric request or a fill is presented.
+     - ``fab_req_ready`` and ``mc_fill_ready`` fall with ``rst_n``, so
+       neither is taken. A request still presented is accepted once
+       ``fab_req_ready`` rises, and a fill still presented is taken by the
+       stale-fill drain and answered with ``DISCARD``.
    * - The run level stays 1 through a reset of ``clk`` or past the end of a
        test.
      - Nothing starts. A new test needs the run level to fall and rise.

@@ -324,7 +324,10 @@ An operation is ready only if all of these hold:
   that bank in C1 to C5, so every demand in flight is sure of a slot.
 - The bank's data-bank command credit is present (below).
 - A probe needs ``traffic_hold`` low and a miss queue that is neither full nor
-  at the prefetch limit. It is held rather than dropped meanwhile.
+  at the prefetch limit. It is held rather than dropped meanwhile. The
+  trigger sends no probe while prefetch is disabled in ``CTRL`` or
+  ``BANK_CAP`` is 0, because a cap of 0 stops prefetch issue and such an entry
+  could never be read.
 - Nothing is granted while the init walk runs.
 
 Work on one set is therefore serialized: every lookup reads a set that
@@ -515,8 +518,14 @@ classes, highest first:
 Within each of the first three classes the search starts at the entry after
 the one loaded last in any class, prefetches included, and wraps round, so no
 entry waits behind newer ones. A lowest-entry-first choice starved one entry
-for 5,000 cycles in simulation. The choice is registered a cycle ahead and
-checked again when it is loaded.
+for 5,000 cycles in simulation. The choice is registered a cycle ahead. In a
+cycle that loads a request it is made as if the load had already taken
+effect: the loaded entry is left out of its class, the search starts after
+it, and after a prefetch load the pick of ``bank_buffers`` is not used. Both
+choices are formed from flops, and the load decision only selects one at the
+choice register, so at an interval of 1 a request can be loaded in every
+cycle while the load stays off the search. The choice is checked again when
+it is loaded, because a demand may have merged into a chosen prefetch entry.
 
 A read is marked issued, and a write-back sent, when it is loaded. A
 write-back counts as taken, which frees its entry and releases the demands
@@ -804,13 +813,21 @@ while busy reaches the TAP within 3 ``tck`` edges and about 6 ``clk`` cycles.
 A status capture therefore never sees a test that has started but is not yet
 busy.
 
-Each domain has one reset synchronizer: ``clk``'s in ``pfe_top``, ``hclk``'s in
-``ahb_regs`` and ``tck``'s in ``jtag_tap``. It asserts at once and releases on
+Each domain's logic has one reset synchronizer: ``clk``'s in ``pfe_top``,
+``hclk``'s in ``ahb_regs`` and ``tck``'s in ``jtag_tap``. It asserts at once and releases on
 the second rising edge of its clock after the reset input rises. Flops use the
 synchronized reset synchronously, so they map to scan flops, except the
 feedthrough and the data-only registers, which have no reset, and the TAP,
 whose flops reset asynchronously so that ``trst_n`` works with ``tck``
 stopped.
+
+A synchronous reset acts only at the next edge, so the ready and valid
+outputs on ``clk`` (``fab_req_ready``, ``db_cmd_valid``, ``mc_req_valid``,
+``mc_fill_ready``) are their flops ANDed with the output of a second
+synchronizer, ``u_port_reset``, which asserts at once. It drives only these
+four gates, so the port paths do not wait behind the buffer tree of the main
+reset. The two synchronizers release at most one edge apart, and the port
+flops are still 0 in the cycle after either release.
 
 A reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -828,10 +845,23 @@ A reset of one domain alone
   prediction pipeline is cleared only by the reset, so a request accepted
   just before the init walk still gets its answer. The feedthrough is not
   touched.
-- ``hresetn``: the AHB slave returns to idle. A register transfer already in
+- ``hresetn``: ``ahb_hreadyout`` and ``ahb_hresp`` are their flops ANDed with
+  the synchronized reset, so they fall with ``hresetn``, and the AHB slave
+  returns to idle at the next ``hclk`` edge. A register transfer already in
   its crossing completes on the ``clk`` side with its own address and data,
   or is never seen there, because the request flop and the holding registers
-  have no reset. Nothing on ``clk`` is reset.
+  have no reset. The holding registers load on every ``hclk`` edge at which
+  the request may rise, through a clock gate whose enable comes from flops
+  alone, and only the request flop samples the reset. At an edge where
+  ``hresetn`` falls inside the setup window they therefore hold the waiting
+  transfer whether or not the request rises there, and the gate cuts no runt
+  pulse. Zero-delay simulation cannot show this race, so it rests on that
+  structure. A transfer that the bus hands the slave during its reset is kept
+  with its decoded address phase in flops without reset, which follow
+  ``ahb_hready`` through the reset, and is served at the first edge after the
+  release. That record is known once ``ahb_hready`` has been high at one
+  ``hclk`` edge since power-up, as a default slave drives it. Nothing on
+  ``clk`` is reset.
 - ``trst_n``: the TAP goes to Test-Logic-Reset with IDCODE selected, and the
   MBIST run level clears. A test that is running is aborted, and the init
   walk runs before traffic resumes, because an aborted March leaves words
@@ -965,8 +995,13 @@ flops can sit on a chain shifted by the tester clock. Only the run level is on
 A test starts when the synchronized run level is high, the controller is
 idle, ``test_mode`` is 0, and the run level has been low since the last start
 or since reset. The drain holds traffic and waits for the core's idle signal:
-ingress, arbiters, pipelines, miss queue, command FIFO and memory-request
-register empty, and no fill being checked. Switching the macro multiplexers
+ingress, arbiters, pipelines, command FIFO and memory-request register empty,
+no fill being checked, and no miss-queue entry left but prefetches whose read
+was never issued and whose dirty victim, if any, has been written back. Such
+an entry has nothing outstanding at the ports and the init walk after the
+test frees it, so a ``BANK_CAP`` of 0 cannot hold the drain. ``bank_buffers``
+chooses no prefetch while traffic is held, and a pick made in the first held
+cycle can still be loaded in the next, which the drain's wait covers. Switching the macro multiplexers
 under live lookups would corrupt them. A read presented by the controller
 in cycle t reaches the macros in t+1 through the wrappers' registers and is
 compared in t+2 against the background of its element. The wrapper's fail
@@ -1138,20 +1173,28 @@ feedthrough, and the counters against the events seen.
    * - ``test=full``
      - A full miss queue, hits at full rate with 12 prefetches and 3 demand
        misses held, ``db_cmd_ready`` low for 600 cycles, ``BANK_CAP`` 1, the
-       last entry taken by the other bank without a retry, and merged
-       prefetches giving back their DRAM-bank count.
+       last entry taken by the other bank without a retry, merged
+       prefetches giving back their DRAM-bank count, and requests held by
+       ``mc_req_ready`` taken exactly the interval apart at intervals 0, 1 and
+       2, in class order and rotation.
    * - ``test=errors``
      - Parity error by ``ERROR_INJECT``, fill errors on demand and prefetch
        reads, ``COUNTER_CLEAR``, AHB errors.
    * - ``test=mbist``
      - IDCODE, BYPASS, MBIST on an idle block, with the exact time that
-       ``fab_req_ready`` stays low, and during traffic.
+       ``fab_req_ready`` stays low, during traffic, with prefetch entries
+       waiting at ``BANK_CAP`` 0, and with ``BANK_CAP`` 1 and fills released
+       during the drain.
    * - ``test=reset_clk``
      - ``rst_n`` alone in mid-traffic with stale fills held, the first
-       request after ready, a second short reset.
+       request after ready, a second short reset, and five resets that fall
+       100 to 1,000 ps after a ``clk`` edge with the ready and valid outputs
+       checked before the next edge.
    * - ``test=reset_hclk``
-     - ``hresetn`` alone at 16 points of a register write, and an access in
-       the first cycle after it.
+     - ``hresetn`` alone at 16 points of a register write, an access in the
+       first cycle after it, a read of ``CTRL`` and a write of
+       ``ISSUE_INTERVAL`` taken at each edge from two before the release to
+       one after it, and ``ahb_hreadyout`` checked at the fall.
    * - ``test=reset_tck``
      - Power-up with ``tck`` stopped, and ``trst_n`` alone during MBIST with
        ``tck`` stopped.

@@ -76,14 +76,30 @@ module ahb_regs (
   logic        ack_sync;
   logic        clk_up_sync;
   ahb_state_t  ahb_state;
+  logic        slave_ready;
+  logic        slave_error;
   logic        transfer;
   logic        bad_access;
   logic [9:0]  word;
   logic        clk_register;
-  logic [31:0] local_rdata;
+  logic        accepting;
+  logic        address_load;
+  logic        deferred;             // transfer taken in reset, not yet served
   logic [4:0]  access_index;
   logic        access_write;
+  logic        access_bad;
+  logic        access_clk;
+  logic        access_id;
+  logic        access_clk_up;
+  logic        start;
+  logic        start_bad;
+  logic        start_clk;
+  logic        start_write;
+  logic        start_id;
+  logic        start_clk_up;
+  logic [31:0] local_rdata;
   logic        raise;
+  logic        waiting;
   logic        req;
   logic [3:0]  clk_down_count;
   logic        clk_down;
@@ -162,10 +178,46 @@ module ahb_regs (
     end
   end
 
+  // ADDRESS PHASE HOLD
+  // Loaded whenever the slave is addressed, hready or not, so that it holds every transfer that
+  // deferred takes. hready can follow hreadyout, which falls with hresetn at any time.
+  assign accepting = (ahb_state == AHB_IDLE) | (ahb_state == AHB_ERROR_SECOND);
+  assign address_load = accepting & ~deferred & hsel & htrans[1];
+
+  always_ff @(posedge hclk) begin
+    if (address_load) begin
+      access_index <= haddr[6:2];
+      access_write <= hwrite;
+      access_bad <= bad_access;
+      access_clk <= clk_register;
+      access_id <= (word == WORD_ID);
+      access_clk_up <= (word == WORD_CLK_UP);
+    end
+  end
+
+  // deferred has no reset, so a transfer taken while the slave is in reset waits through it and
+  // is served at the first edge after the release. It stays set while hready is low, as it is
+  // once the data phase is this slave's.
+  always_ff @(posedge hclk) begin
+    if (!hrst_n) begin
+      deferred <= (transfer & accepting & ~deferred) | (deferred & ~hready);
+    end else if (accepting) begin
+      deferred <= 1'b0;
+    end
+  end
+
+  // TRANSFER START
+  assign start = deferred | transfer;
+  assign start_bad = deferred ? access_bad : bad_access;
+  assign start_clk = deferred ? access_clk : clk_register;
+  assign start_write = deferred ? access_write : hwrite;
+  assign start_id = deferred ? access_id : (word == WORD_ID);
+  assign start_clk_up = deferred ? access_clk_up : (word == WORD_CLK_UP);
+
   always_comb begin
-    if (word == WORD_ID) begin
+    if (start_id) begin
       local_rdata = ID_VALUE;
-    end else if (word == WORD_CLK_UP) begin
+    end else if (start_clk_up) begin
       local_rdata = {31'd0, clk_up_sync};
     end else begin
       local_rdata = 32'd0;
@@ -175,30 +227,28 @@ module ahb_regs (
   // AHB STATE MACHINE
   assign raise = hrst_n & (ahb_state == AHB_CROSS_START) & clk_up_sync & ~req & ~ack_sync;
 
-  // hreadyout stays low while the slave is in reset, two hclk cycles past hresetn, so no
-  // transfer is taken before the logic behind the port runs.
   always_ff @(posedge hclk) begin
     if (!hrst_n) begin
       ahb_state <= AHB_IDLE;
-      hreadyout <= 1'b0;
-      hresp <= 1'b0;
+      slave_ready <= 1'b0;
+      slave_error <= 1'b0;
       hrdata <= 32'd0;
     end else begin
       case (ahb_state)
         AHB_IDLE,
         AHB_ERROR_SECOND: begin
           ahb_state <= AHB_IDLE;
-          hreadyout <= 1'b1;
-          hresp <= 1'b0;
-          if (transfer) begin
-            if (bad_access || (clk_register && !clk_up_sync)) begin
+          slave_ready <= 1'b1;
+          slave_error <= 1'b0;
+          if (start) begin
+            if (start_bad || (start_clk && !clk_up_sync)) begin
               ahb_state <= AHB_ERROR_FIRST;
-              hreadyout <= 1'b0;
-              hresp <= 1'b1;
-            end else if (clk_register) begin
+              slave_ready <= 1'b0;
+              slave_error <= 1'b1;
+            end else if (start_clk) begin
               ahb_state <= AHB_CROSS_START;
-              hreadyout <= 1'b0;
-            end else if (!hwrite) begin
+              slave_ready <= 1'b0;
+            end else if (!start_write) begin
               hrdata <= local_rdata;
             end
           end
@@ -206,13 +256,13 @@ module ahb_regs (
 
         AHB_ERROR_FIRST: begin
           ahb_state <= AHB_ERROR_SECOND;
-          hreadyout <= 1'b1;
+          slave_ready <= 1'b1;
         end
 
         AHB_CROSS_START: begin
           if (!clk_up_sync) begin
             ahb_state <= AHB_ERROR_FIRST;
-            hresp <= 1'b1;
+            slave_error <= 1'b1;
           end else if (raise) begin
             ahb_state <= AHB_CROSS_WAIT;
           end
@@ -221,13 +271,13 @@ module ahb_regs (
         AHB_CROSS_WAIT: begin
           if (ack_sync) begin
             ahb_state <= AHB_IDLE;
-            hreadyout <= 1'b1;
+            slave_ready <= 1'b1;
             if (!access_write) begin
               hrdata <= read_hold;
             end
           end else if (clk_down) begin
             ahb_state <= AHB_ERROR_FIRST;
-            hresp <= 1'b1;
+            slave_error <= 1'b1;
           end
         end
 
@@ -238,12 +288,9 @@ module ahb_regs (
     end
   end
 
-  always_ff @(posedge hclk) begin
-    if (transfer && (ahb_state == AHB_IDLE || ahb_state == AHB_ERROR_SECOND)) begin
-      access_index <= haddr[6:2];
-      access_write <= hwrite;
-    end
-  end
+  // hrst_n asserts at once with hresetn, so no data phase ends while the slave is in reset.
+  assign hreadyout = slave_ready & hrst_n;
+  assign hresp = slave_error & hrst_n;
 
   // REQUEST TO CLK
   // A request is given up only after clk_up has read low for 16 hclk cycles. A shorter low
@@ -270,9 +317,14 @@ module ahb_regs (
     end
   end
 
+  // The holding registers load on every edge at which a request may rise, from flops alone. raise
+  // also depends on hrst_n, which can fall in the setup window of that edge, so req alone decides
+  // and the holding registers hold the waiting transfer either way.
+  assign waiting = (ahb_state == AHB_CROSS_START) & ~req & ~ack_sync;
+
   clock_gate u_hold_gate (
     .clk         (hclk),
-    .enable      (raise),
+    .enable      (waiting),
     .test_enable (scan_en),
     .gated_clk   (hold_clk)
   );

@@ -5,6 +5,7 @@ module bank_buffers
   input  logic                          clk,
   input  logic                          rst_n,
   input  logic                          scan_en,
+  input  logic                          traffic_hold,
   input  logic [2:0]                    cfg_bank_cap,
 
   // MISS-QUEUE STATE
@@ -118,9 +119,12 @@ module bank_buffers
   end
 
   // STAGE VALIDS
-  // An issue changes a bank's count, so the choice in flight is dropped and made again.
+  // An issue changes a bank's count, so the choice in flight is dropped and made again. No prefetch
+  // is chosen while traffic is held, so an MBIST drain never waits for one and none is issued while
+  // the test owns the macros, even if BANK_CAP is raised then. A pick made in the first held cycle
+  // can still be loaded in the next, which the drain's wait of four cycles covers.
   always_ff @(posedge clk) begin
-    if (!rst_n || issue_valid) begin
+    if (!rst_n || issue_valid || traffic_hold) begin
       eligible_valid <= 1'b0;
       bank_valid <= 1'b0;
       pick_valid <= 1'b0;

@@ -68,6 +68,13 @@ module mc_issue
   output logic                     idle
 );
 
+  typedef struct packed {
+    logic            wb;
+    logic            read;
+    logic            prefetch;
+    logic [MQ_W-1:0] entry;
+  } choice_t;
+
   logic [3:0]              since;           // cycles since the last accepted request
   logic [3:0]              interval;
   logic                    slot_open;
@@ -79,6 +86,8 @@ module mc_issue
   logic                    next_prefetch;
   logic [MQ_W-1:0]         next_tag;
   logic [LINE_W-1:0]       load_addr;
+  choice_t                 choose_held;     // from the flags as they stand
+  choice_t                 choose_after;    // from the flags as this cycle's load leaves them
   logic                    choose_wb;
   logic                    choose_read;
   logic                    choose_prefetch;
@@ -89,9 +98,9 @@ module mc_issue
   logic [MQ_W-1:0]         chosen;
   logic                    choice_live;
   logic                    load;
-  logic [MQ_W-1:0]         urgent_low;
-  logic [MQ_W-1:0]         demand_low;
-  logic [MQ_W-1:0]         wb_low;
+  logic [MQ_ENTRIES-1:0]   chosen_bit;
+  logic [MQ_ENTRIES-1:0]   read_loaded;
+  logic [MQ_ENTRIES-1:0]   wb_loaded;
   logic [MQ_W-1:0]         start;           // round-robin start over entries
 
   logic                    fill_valid_q;
@@ -111,6 +120,26 @@ module mc_issue
       return index16(lowest_onehot16(upper));
     end
     return index16(lowest_onehot16(mask));
+  endfunction
+
+  function automatic choice_t class_choice(input logic [MQ_ENTRIES-1:0] urgent, input logic [MQ_ENTRIES-1:0] demand,
+                                           input logic [MQ_ENTRIES-1:0] writeback, input logic [MQ_W-1:0] first,
+                                           input logic prefetch_valid, input logic [MQ_W-1:0] prefetch_entry);
+    choice_t choice;
+    choice = '{wb: 1'b0, read: 1'b0, prefetch: 1'b0, entry: prefetch_entry};
+    if (urgent != '0) begin
+      choice.wb = 1'b1;
+      choice.entry = next_index(urgent, first);
+    end else if (demand != '0) begin
+      choice.read = 1'b1;
+      choice.entry = next_index(demand, first);
+    end else if (writeback != '0) begin
+      choice.wb = 1'b1;
+      choice.entry = next_index(writeback, first);
+    end else if (prefetch_valid) begin
+      choice.prefetch = 1'b1;
+    end
+    return choice;
   endfunction
 
   // ISSUE SLOT
@@ -136,39 +165,27 @@ module mc_issue
 
   // CHOICE
   // A write-back that a demand waits for goes first, then demand reads, write-backs and prefetches.
-  // Within a class the search starts after the entry issued last, so no entry waits behind a stream
-  // of newer ones. The choice is registered and checked again when it is used, because its entry may
-  // have been loaded in the cycle it was made. A prefetch chosen in the cycle of a prefetch load is
-  // dropped: bank_buffers picked it before that load raised its bank's count, so it could break the
-  // cap at an interval of one.
-  assign urgent_low = next_index(wb_urgent, start);
-  assign demand_low = next_index(demand_waiting, start);
-  assign wb_low = next_index(wb_waiting, start);
+  // Within a class the search starts after the entry loaded last, so no entry waits behind a stream
+  // of newer ones. The choice is registered a cycle ahead for timing. In the cycle of a load it is
+  // made from the flags as the load leaves them, or it would take the loaded entry again and leave
+  // the next cycle empty. Both choices are formed without load, which only selects one at the
+  // register, so load stays off the search. After a prefetch load the pick of bank_buffers is stale,
+  // because it was made before that load raised its bank's count, and could break the cap. The
+  // choice is still checked when it is used, because a demand may have merged into a chosen prefetch.
+  assign chosen_bit = MQ_ENTRIES'(1) << chosen;
+  assign read_loaded = choice_wb ? '0 : chosen_bit;
+  assign wb_loaded = choice_wb ? chosen_bit : '0;
+
+  assign choose_held = class_choice(wb_urgent, demand_waiting, wb_waiting, start, pick_valid, pick_entry);
+  assign choose_after = class_choice(wb_urgent & ~wb_loaded, demand_waiting & ~read_loaded, wb_waiting & ~wb_loaded,
+                                     chosen + MQ_W'(1), pick_valid & ~choice_prefetch, pick_entry);
+  assign {choose_wb, choose_read, choose_prefetch, choose_entry} = load ? choose_after : choose_held;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       start <= '0;
     end else if (load) begin
       start <= chosen + MQ_W'(1);
-    end
-  end
-
-  always_comb begin
-    choose_wb = 1'b0;
-    choose_read = 1'b0;
-    choose_prefetch = 1'b0;
-    choose_entry = pick_entry;
-    if (wb_urgent != '0) begin
-      choose_wb = 1'b1;
-      choose_entry = urgent_low;
-    end else if (demand_waiting != '0) begin
-      choose_read = 1'b1;
-      choose_entry = demand_low;
-    end else if (wb_waiting != '0) begin
-      choose_wb = 1'b1;
-      choose_entry = wb_low;
-    end else if (pick_valid) begin
-      choose_prefetch = 1'b1;
     end
   end
 
@@ -180,7 +197,7 @@ module mc_issue
     end else begin
       choice_wb <= choose_wb;
       choice_read <= choose_read;
-      choice_prefetch <= choose_prefetch & ~prefetch_issue_valid;
+      choice_prefetch <= choose_prefetch;
     end
   end
 

@@ -84,7 +84,7 @@ module miss_queue
   output logic                     prefetch_full,
   output logic [4:0]               occupancy,
   output logic [3:0]               prefetch_entries,
-  output logic                     empty
+  output logic                     idle               // every entry left is a prefetch not yet issued
 );
 
   // ENTRY STATE
@@ -400,7 +400,11 @@ module miss_queue
 
   assign full = &valid;
   assign prefetch_full = ~offer_any | ~below_limit;
-  assign empty = ~|valid;
+
+  // A prefetch entry whose read was never issued holds nothing outside the block once its victim, if
+  // any, has been written back. MBIST drains to this state, which BANK_CAP 0 cannot block, and the
+  // init walk after the test frees such entries.
+  assign idle = ~|(valid & ~(prefetch & ~issued & (~has_victim | wb_done)));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -71,8 +71,13 @@ module pfe_top
   output logic [31:0]  gpu_sb_out
 );
 
-  // RESET
+  // RESET AND PORT FLOPS
   logic                     clk_rst_n;
+  logic                     port_rst_n;
+  logic                     fab_req_ready_q;
+  logic                     db_cmd_valid_q;
+  logic                     mc_req_valid_q;
+  logic                     mc_fill_ready_q;
 
   // CONFIGURATION
   logic                     cfg_pf_enable;
@@ -80,6 +85,7 @@ module pfe_top
   logic [3:0]               cfg_dead_threshold;
   logic [3:0]               cfg_issue_interval;
   logic [2:0]               cfg_bank_cap;
+  logic                     trigger_enable;
   logic                     cfg_inject_arm;
   logic [3:0]               cfg_inject_way;
   logic [1:0]               inject_arm;
@@ -216,7 +222,7 @@ module pfe_top
   logic                     mq_prefetch_full;
   logic [4:0]               mq_occupancy;
   logic [3:0]               mq_prefetch_entries;
-  logic                     mq_empty;
+  logic                     mq_idle;
 
   // ISSUE
   logic                     read_issue_valid;
@@ -333,6 +339,26 @@ module pfe_top
     .rst_out_n (clk_rst_n)
   );
 
+  // PORT GATES
+  // The port flops reset synchronously, so each ready and valid output is also gated by a
+  // synchronized reset, which asserts at once. Otherwise a transfer could be taken at the first edge
+  // after rst_n falls and then be lost in the reset. The units keep using their flops, because
+  // everything those feed is reset at that edge. The gates get a synchronizer of their own, since
+  // behind the buffer tree of clk_rst_n the port paths miss their budgets. The two synchronizers
+  // release at most one edge apart, and every port flop is still 0 in the cycle after a release, so
+  // the gates open with the units.
+  reset_sync u_port_reset (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (port_rst_n)
+  );
+
+  assign fab_req_ready = fab_req_ready_q & port_rst_n;
+  assign db_cmd_valid = db_cmd_valid_q & port_rst_n;
+  assign mc_req_valid = mc_req_valid_q & port_rst_n;
+  assign mc_fill_ready = mc_fill_ready_q & port_rst_n;
+
   // FEEDTHROUGH
   gpu_feedthrough u_feedthrough (
     .clk        (clk),
@@ -433,14 +459,14 @@ module pfe_top
     .busy         (mbist_busy)
   );
 
-  assign pipes_idle = ingress_idle & (&arbiter_idle) & (&pipe_idle) & mq_empty & db_idle & issue_idle;
+  assign pipes_idle = ingress_idle & (&arbiter_idle) & (&pipe_idle) & mq_idle & db_idle & issue_idle;
 
   // INGRESS
   req_ingress u_ingress (
     .clk            (clk),
     .rst_n          (clk_rst_n),
     .fab_req_valid  (fab_req_valid),
-    .fab_req_ready  (fab_req_ready),
+    .fab_req_ready  (fab_req_ready_q),
     .fab_req_line   (fab_req_addr[35:6]),
     .fab_req_id     (fab_req_id),
     .fab_req_write  (fab_req_write),
@@ -703,7 +729,7 @@ module pfe_top
     .prefetch_full            (mq_prefetch_full),
     .occupancy                (mq_occupancy),
     .prefetch_entries         (mq_prefetch_entries),
-    .empty                    (mq_empty)
+    .idle                     (mq_idle)
   );
 
   // MEMORY ISSUE
@@ -711,6 +737,7 @@ module pfe_top
     .clk              (clk),
     .rst_n            (clk_rst_n),
     .scan_en          (scan_en),
+    .traffic_hold     (traffic_hold),
     .cfg_bank_cap     (cfg_bank_cap),
     .prefetch_waiting (prefetch_waiting),
     .entry_dram_bank  (entry_dram_bank),
@@ -727,14 +754,14 @@ module pfe_top
     .clk                   (clk),
     .rst_n                 (clk_rst_n),
     .cfg_issue_interval    (cfg_issue_interval),
-    .mc_req_valid          (mc_req_valid),
+    .mc_req_valid          (mc_req_valid_q),
     .mc_req_ready          (mc_req_ready),
     .mc_req_addr           (mc_req_addr),
     .mc_req_write          (mc_req_write),
     .mc_req_prefetch       (mc_req_prefetch),
     .mc_req_tag            (mc_req_tag),
     .mc_fill_valid         (mc_fill_valid),
-    .mc_fill_ready         (mc_fill_ready),
+    .mc_fill_ready         (mc_fill_ready_q),
     .mc_fill_tag           (mc_fill_tag),
     .mc_fill_error         (mc_fill_error),
     .mc_fill_idle          (mc_fill_idle),
@@ -792,7 +819,7 @@ module pfe_top
     .push_mq           (cmd_mq),
     .discard_valid     (discard_valid),
     .discard_tag       (discard_tag),
-    .db_cmd_valid      (db_cmd_valid),
+    .db_cmd_valid      (db_cmd_valid_q),
     .db_cmd_ready      (db_cmd_ready),
     .db_cmd_op         (db_cmd_op),
     .db_cmd_set        (db_cmd_set),
@@ -869,11 +896,15 @@ module pfe_top
     .bist_fail        (bist_fail[9:8])
   );
 
+  // A cap of 0 stops prefetch issue, so the trigger stops as well. Its probes would otherwise take
+  // miss-queue entries whose reads can never be issued.
+  assign trigger_enable = cfg_pf_enable & (cfg_bank_cap != 3'd0);
+
   region_trigger u_region_trigger (
     .clk                   (clk),
     .rst_n                 (clk_rst_n),
     .scan_en               (scan_en),
-    .cfg_pf_enable         (cfg_pf_enable),
+    .cfg_pf_enable         (trigger_enable),
     .traffic_hold          (traffic_hold),
     .init_busy             (init_busy),
     .trig_valid            (trig_valid),

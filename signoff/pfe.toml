@@ -89,7 +89,7 @@ driver = "BUFx2_ASAP7_75t_L"
 scheme = "reset"
 from = ["rst_n", "hresetn", "trst_n"]
 modes = ["func", "bist"]
-reason = "each raw reset reaches only the two flops of its reset_sync, which release it on their own clock"
+reason = "each raw reset reaches only the flops of its reset_sync instances (u_clk_reset and u_port_reset for rst_n), which release it on their own clock"
 
 # AHB REGISTER HANDSHAKE
 [[crossing]]
@@ -101,7 +101,7 @@ reason = "register request from hclk, a level held until the synchronized acknow
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.hold_index*", "u_regs.hold_write_reg", "u_regs.hold_wdata*"]
-reason = "held register index, write flag and data, loaded on the hclk edge that raises the request and still until the next request, taken on clk through a clock gate that the synchronized request opens"
+reason = "held register index, write flag and data, loaded on every hclk edge at which the request may rise, the last time on the edge that raises it, and still until the next request, taken on clk through a clock gate that the synchronized request opens"
 
 [[crossing]]
 scheme = "synchroniser"

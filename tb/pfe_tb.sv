@@ -1822,6 +1822,131 @@ module pfe_tb;
     final_checks();
   endtask
 
+  // ISSUE SPACING
+  // Sixteen misses wait behind mc_req_ready low and are then taken with
+  // mc_req_ready high, at intervals 1, 0, 2, 1 and 1. In round 3 half of them
+  // have a dirty victim, and in round 4 a demand for one victim line makes its
+  // write-back urgent. Every take must follow the one before by exactly the
+  // interval, in class order, and within a class be the first entry after the
+  // one taken last. The two requests loaded before the release are not checked
+  // for order.
+  task automatic issue_spacing_check();
+    int settings [5] = '{1, 0, 2, 1, 1};
+    int latency_min;
+    int latency_max;
+    latency_min = fill_latency_min;
+    latency_max = fill_latency_max;
+    fill_latency_min = 3;
+    fill_latency_max = 3;
+    for (int round = 0; round < 5; round++) begin
+      int spacing;
+      int takes;
+      int total;
+      int edges;
+      bit spacing_bad;
+      bit order_bad;
+      string gaps;
+      logic [15:0] urgent_left;
+      logic [15:0] reads_left;
+      logic [15:0] writebacks_left;
+      logic [3:0] previous;
+      logic [29:0] victim;
+      logic [31:0] status;
+      spacing = (settings[round] == 0) ? 1 : settings[round];
+      reg_write(REG_ISSUE_INTERVAL, settings[round]);
+      if (round == 3)
+        for (int k = 0; k < 8; k++)
+          fill_set(k[0], 8'(round * 50 + k * 3), 'h4800 + k * 16, 1'b1);
+      if (round == 4)
+        prepare_dirty_victim(1'b0, 8'(round * 50), 'h4900, victim);
+
+      // misses held
+      mc_ready_percent = 0;
+      for (int k = 0; k < 16; k++)
+        send(line_at(21'h4700 + 21'(round), k[0], 8'(round * 50 + k * 3)), 1'b0);
+      if (round == 4)
+        send(victim, 1'b0);
+      wait_cycles(200);
+      reg_read(REG_STATUS, status);
+      if (status[8:4] != 5'd16)
+        fail($sformatf("STATUS shows %0d miss-queue entries with 16 misses held behind mc_req_ready, expected 16", status[8:4]));
+      urgent_left = '0;
+      reads_left = '1;
+      writebacks_left = '0;
+      for (int t = 0; t < 16; t++) begin
+        if (round == 4 && writeback_waiting[t] && writeback_line[t] == victim)
+          urgent_left[t] = 1'b1;
+        else
+          writebacks_left[t] = writeback_waiting[t];
+      end
+      if ($countones(urgent_left) != ((round == 4) ? 1 : 0)
+          || $countones(writebacks_left) != ((round == 3) ? 8 : 0))
+        fail($sformatf("%0d urgent and %0d other write-backs wait with the misses held in round %0d",
+                       $countones(urgent_left), $countones(writebacks_left), round));
+
+      // released, with fills held in round 4 so that the demand for the victim waits
+      hold_fills = (round == 4);
+      mc_ready_percent = 100;
+      total = 16 + $countones(urgent_left) + $countones(writebacks_left);
+      takes = 0;
+      edges = 0;
+      spacing_bad = 1'b0;
+      order_bad = 1'b0;
+      gaps = "";
+      while (takes < total && edges < 400) begin
+        @(posedge clk);
+        edges++;
+        if (mc_req_valid && mc_req_ready) begin
+          if (takes > 0) begin
+            gaps = {gaps, $sformatf(" %0d", edges)};
+            if (edges != spacing)
+              spacing_bad = 1'b1;
+          end
+          if (takes >= 2 && !order_bad) begin
+            int expected;
+            bit expected_write;
+            logic [15:0] candidates;
+            if (urgent_left != '0)
+              candidates = urgent_left;
+            else if (reads_left != '0)
+              candidates = reads_left;
+            else
+              candidates = writebacks_left;
+            expected_write = urgent_left != '0 || reads_left == '0;
+            expected = -1;
+            for (int k = 16; k >= 1; k--)
+              if (candidates[(int'(previous) + k) % 16])
+                expected = (int'(previous) + k) % 16;
+            if (mc_req_write != expected_write || int'(mc_req_tag) != expected) begin
+              fail($sformatf("%s tag %0d taken at ISSUE_INTERVAL %0d after tag %0d, %s tag %0d waits first",
+                             mc_req_write ? "write-back" : "read", mc_req_tag, settings[round], previous,
+                             expected_write ? "write-back" : "read", expected));
+              order_bad = 1'b1;
+            end
+          end
+          if (mc_req_write) begin
+            urgent_left[mc_req_tag] = 1'b0;
+            writebacks_left[mc_req_tag] = 1'b0;
+          end else begin
+            reads_left[mc_req_tag] = 1'b0;
+          end
+          previous = mc_req_tag;
+          takes++;
+          edges = 0;
+        end
+      end
+      hold_fills = 1'b0;
+      if (takes < total)
+        fail($sformatf("%0d of %0d held requests taken at ISSUE_INTERVAL %0d", takes, total, settings[round]));
+      if (spacing_bad)
+        fail($sformatf("held requests taken at ISSUE_INTERVAL %0d were%s edges apart, expected %0d each",
+                       settings[round], gaps, spacing));
+      wait_quiet(16);
+    end
+    fill_latency_min = latency_min;
+    fill_latency_max = latency_max;
+  endtask
+
   // FULL QUEUES AND BACKPRESSURE
   task automatic test_full();
     logic [31:0] status;
@@ -1830,6 +1955,7 @@ module pfe_tb;
     int figure;
     power_on();
     reg_write(REG_CTRL, 32'h0);
+    issue_spacing_check();
     reg_write(REG_ISSUE_INTERVAL, 1);
 
     // lines to hit later, in both banks
@@ -2022,11 +2148,101 @@ module pfe_tb;
                      status[127:16]));
   endtask
 
+  // BANK_CAP AND THE DRAIN
+  // Each trained region lies in its own DRAM bank (region index = address
+  // bits [14:11]). A miss on line 0 of an untried region sends four
+  // prefetches, lines 1 to 4.
+  localparam logic [29:0] CAP_BASE = 30'h0210_0000;
+
+  function automatic logic [29:0] cap_region(input int index);
+    return CAP_BASE + 30'(index * 32);
+  endfunction
+
+  task automatic status_entries(output int prefetch_entries, output int occupancy);
+    logic [31:0] value;
+    reg_read(REG_STATUS, value);
+    prefetch_entries = status_prefetch_entries(value);
+    occupancy = int'(value[8:4]);
+  endtask
+
+  // Misses in two regions at BANK_CAP 1 with their fills held leave one
+  // prefetch read per DRAM bank outstanding and the other entries waiting.
+  task automatic prefetch_behind_cap(input int first_region);
+    reg_write(REG_BANK_CAP, 1);
+    hold_fills = 1'b1;
+    send(cap_region(first_region), 1'b0);
+    send(cap_region(first_region + 1), 1'b0, 40);
+    wait_sent();
+    wait_cycles(200);
+  endtask
+
+  // Entries already waiting when BANK_CAP is lowered to 0 stay, misses then
+  // admit no probe, and a test still drains, runs and ends. The init walk
+  // after it frees the entries, and their lines are then plain misses.
+  task automatic bank_cap_zero_check();
+    logic [127:0] status;
+    int entries;
+    int entries_after;
+    int occupancy;
+    train_regions(cap_region(0), 4, 8, cap_region(256));
+    prefetch_behind_cap(0);
+    reg_write(REG_BANK_CAP, 0);
+    hold_fills = 1'b0;
+    wait_quiet(64);
+    status_entries(entries, occupancy);
+    $display("note: %0d prefetch entries wait with BANK_CAP 0", entries);
+    if (entries == 0 || occupancy != entries)
+      fail($sformatf("STATUS shows %0d entries, %0d of them prefetches, after BANK_CAP was lowered to 0, expected only waiting prefetches",
+                     occupancy, entries));
+
+    send(cap_region(2), 1'b0);
+    send(cap_region(3), 1'b0, 40);
+    wait_quiet(64);
+    status_entries(entries_after, occupancy);
+    if (entries_after != entries)
+      fail($sformatf("demand misses in trained regions took the prefetch entries from %0d to %0d with BANK_CAP 0",
+                     entries, entries_after));
+
+    mbist_run_level(1'b1);
+    mbist_wait(4, status);
+    expect_pass(status, "test with BANK_CAP 0 and prefetch entries waiting");
+    mbist_run_level(1'b0);
+    wait_ready(3000);
+    forget_tags();
+    reg_expect(REG_STATUS, 32'h1FF1, 32'h1, "STATUS after the test with BANK_CAP 0");
+
+    reg_write(REG_BANK_CAP, 2);
+    for (int k = 1; k <= 4; k++)
+      send(cap_region(0) + 30'(k), 1'b0);
+    wait_quiet(32);
+  endtask
+
+  // While MBIST holds traffic no prefetch read is issued, also when a waiting
+  // entry's DRAM bank falls below BANK_CAP during the drain.
+  task automatic drain_prefetch_check();
+    logic [127:0] status;
+    longint prefetch_before;
+    train_regions(cap_region(4), 2, 8, cap_region(256));
+    prefetch_behind_cap(4);
+    prefetch_before = mc_prefetch_total;
+    mbist_run_level(1'b1);
+    hold_fills = 1'b0;
+    mbist_wait(4, status);
+    expect_pass(status, "test with prefetch entries waiting behind BANK_CAP 1");
+    mbist_run_level(1'b0);
+    wait_ready(3000);
+    forget_tags();
+    if (mc_prefetch_total != prefetch_before)
+      fail($sformatf("%0d prefetch reads were issued after the run level rose", mc_prefetch_total - prefetch_before));
+    reg_write(REG_BANK_CAP, 2);
+  endtask
+
   task automatic test_mbist();
     logic [127:0] status;
     logic [127:0] captured;
     logic [31:0] reg_status;
     longint busy_seen;
+    watchdog_cycles = 130000;
     power_on();
 
     // TAP: IDCODE after reset without an IR scan, BYPASS, unknown IR
@@ -2153,6 +2369,13 @@ module pfe_tb;
     wait_sent();
     if (mbist_window)
       fail("no request was accepted after the test under a hit stream");
+
+    // prefetch entries that cannot or may not issue
+    wait_quiet(32);
+    reg_write(REG_CTRL, 32'h1);
+    bank_cap_zero_check();
+    drain_prefetch_check();
+    reg_write(REG_CTRL, 32'h3);
     final_checks();
   endtask
 
@@ -2268,12 +2491,83 @@ module pfe_tb;
 `endif
 
   // RESET OF CLK ALONE
+  task automatic reset_outputs_check(input string when);
+    if ({fab_req_ready, db_cmd_valid, mc_req_valid, mc_fill_ready} !== 4'b0000)
+      fail($sformatf("fab_req_ready %b, db_cmd_valid %b, mc_req_valid %b and mc_fill_ready %b %s, expected all 0",
+                     fab_req_ready, db_cmd_valid, mc_req_valid, mc_fill_ready, when));
+  endtask
+
+  // Drops rst_n delay_ns after a rising edge of clk. Requests and fills that
+  // the caller held back are let go with it, so the driver presents them in
+  // reset. The outputs set in high ({fab_req_ready, db_cmd_valid,
+  // mc_req_valid, mc_fill_ready}) must be 1 just before the fall, and all
+  // four must be 0 from the fall to the next edge.
+  task automatic reset_after_edge(input real delay_ns, input logic [3:0] high);
+    logic [3:0] outputs;
+    @(posedge clk);
+    #(delay_ns);
+    outputs = {fab_req_ready, db_cmd_valid, mc_req_valid, mc_fill_ready};
+    if ((outputs & high) !== high)
+      fail($sformatf("ready and valid outputs %b before rst_n falls, the case needs %b", outputs, high));
+    rst_n = 1'b0;
+    forget_for_reset();
+    clear_seen();
+    interval_target = 8;
+    interval_floor = 8;
+    bank_cap_limit = 2;
+    traffic_enable = 1'b1;
+    hold_fills = 1'b0;
+    #0.01;
+    reset_outputs_check($sformatf("10 ps after rst_n fell %0.2f ns after an edge", delay_ns));
+    #(clk_period_ns - delay_ns - 0.03);
+    reset_outputs_check($sformatf("at the first edge after rst_n fell %0.2f ns after the one before", delay_ns));
+  endtask
+
   task automatic test_reset_clk();
     logic [31:0] rdata;
     logic error;
     logic timed_out;
     int stale_before;
     power_on();
+
+    // idle and ready, a request presented in the cycle in which rst_n falls
+    traffic_enable = 1'b0;
+    send(line_at(21'h7900, 1'b0, 8'h21), 1'b0);
+    reset_after_edge(0.1, 4'b1001);
+    wait_cycles(3);
+    rst_n = 1'b1;
+    wait_ready(2000);
+    wait_cycles(2);
+    if (first_accept_after_reset != first_ready_after_reset)
+      fail($sformatf("the request presented as rst_n fell was accepted at cycle %0d, ready rose at %0d",
+                     first_accept_after_reset, first_ready_after_reset));
+    wait_quiet(32);
+
+    // a READ_HIT held by db_cmd_ready 0, a read held by mc_req_ready 0, and
+    // the fill of an earlier read presented in reset
+    send(line_at(21'h7901, 1'b1, 8'h22), 1'b0);
+    wait_quiet(16);
+    hold_fills = 1'b1;
+    send(line_at(21'h7902, 1'b0, 8'h23), 1'b0);
+    wait_sent();
+    wait_cycles(40);
+    if (!outstanding_reads())
+      fail("no read outstanding for the reset with commands and reads held");
+    mc_ready_percent = 0;
+    db_stall_until = cycle + 100000;
+    send(line_at(21'h7901, 1'b1, 8'h22), 1'b0);
+    send(line_at(21'h7903, 1'b0, 8'h24), 1'b0);
+    wait_sent();
+    wait_cycles(40);
+    reset_after_edge(0.45, 4'b0111);
+    mc_ready_percent = 100;
+    db_stall_until = 0;
+    wait_cycles(3);
+    rst_n = 1'b1;
+    wait_ready(2000);
+    wait_quiet(64);
+    reg_expect(REG_STALE_FILLS, '1, seen_stale, "STALE_FILLS after the reset with commands and reads held");
+
     reg_write(REG_ISSUE_INTERVAL, 3);
     reg_write(REG_CTRL, 32'h1);
     reg_write(REG_DEAD_THRESHOLD, 5);
@@ -2288,13 +2582,7 @@ module pfe_tb;
 
       // reset in mid-traffic, with a request held on the port
       hold_stale = (round == 0);
-      @(negedge clk);
-      rst_n = 1'b0;
-      forget_for_reset();
-      clear_seen();
-      interval_target = 8;
-      interval_floor = 8;
-      bank_cap_limit = 2;
+      reset_after_edge((round == 0) ? 0.7 : 1.0, 4'b0000);
       if (round == 0) begin
         wait_cycles(10);
         u_ahb.transfer(1'b0, REG_CTRL, '0, 3'd2, rdata, error, timed_out);
@@ -2332,14 +2620,7 @@ module pfe_tb;
     wait_cycles(100);
     if (!outstanding_reads())
       fail("no read outstanding for the reset with the command port stalled");
-    @(negedge clk);
-    rst_n = 1'b0;
-    forget_for_reset();
-    clear_seen();
-    interval_target = 8;
-    interval_floor = 8;
-    bank_cap_limit = 2;
-    hold_fills = 1'b0;
+    reset_after_edge(0.25, 4'b0000);
     wait_cycles(4);
     rst_n = 1'b1;
     db_stall_until = cycle + 600;
@@ -2352,6 +2633,89 @@ module pfe_tb;
   endtask
 
   // RESET OF HCLK ALONE
+  function automatic string edge_name(input int offset);
+    if (offset < 0)
+      return $sformatf("H1-%0d", -offset);
+    return $sformatf("H1+%0d", offset);
+  endfunction
+
+  // hresetn falls between two hclk edges while the slave is idle, held by another slave's ready
+  // bus. The bench's master is not reset and presents one transfer whose address phase is taken
+  // at edge H1 + offset, H1 being the first edge that samples hresetn high. The slave must hold
+  // hreadyout and hresp at 0 from the fall and end the transfer no earlier than H1 + 3.
+  task automatic reset_transfer(input int offset, input int low_cycles, input logic write, input logic [31:0] addr,
+                                input logic [31:0] wdata, input logic [2:0] size, output logic [31:0] rdata,
+                                output logic error);
+    realtime first_high;
+    realtime finished;
+    logic timed_out;
+    @(posedge hclk);
+    #(0.3 + 0.1 * (low_cycles % 9));
+    hresetn = 1'b0;
+    #0.05;
+    if (ahb_hreadyout !== 1'b0 || ahb_hresp !== 1'b0)
+      fail($sformatf("hreadyout=%b hresp=%b just after hresetn fell, expected 0 and OKAY", ahb_hreadyout, ahb_hresp));
+    u_ahb.follow_reset = 1'b0;
+    fork
+      begin
+        repeat (low_cycles) @(negedge hclk);
+        hresetn = 1'b1;
+        @(posedge hclk);
+        first_high = $realtime;
+      end
+      begin
+        repeat (low_cycles + offset) @(negedge hclk);
+        u_ahb.start_now = 1'b1;
+        u_ahb.transfer(write, addr, wdata, size, rdata, error, timed_out);
+        finished = $realtime;
+      end
+    join
+    u_ahb.follow_reset = 1'b1;
+    if (timed_out)
+      fail($sformatf("AHB transfer of %h taken at %s never ended", addr, edge_name(offset)));
+    if (finished < first_high + 3 * 2.5 - 0.1)
+      fail($sformatf("AHB transfer of %h taken at %s ended %0.1f ns after H1, before the third edge",
+                     addr, edge_name(offset), finished - first_high));
+  endtask
+
+  task automatic reset_transfer_checks();
+    logic [31:0] rdata;
+    logic error;
+    reg_write(REG_CTRL, 32'h1);
+    for (int k = 0; k < 8; k++) begin
+      int offset;
+      int low_cycles;
+      offset = k / 2 - 2;
+      low_cycles = 8 + (k * 5) % 11;
+      if (k[0]) begin
+        reg_write(REG_ISSUE_INTERVAL, 32'h8);
+        interval_target = 5;
+        interval_floor = 5;
+        interval_change_cycle = cycle + 100000;
+        reset_transfer(offset, low_cycles, 1'b1, REG_ISSUE_INTERVAL, 32'h5, 3'd2, rdata, error);
+        interval_change_cycle = cycle;
+        if (error)
+          fail($sformatf("a write of ISSUE_INTERVAL taken at %s answered ERROR", edge_name(offset)));
+        reg_expect(REG_ISSUE_INTERVAL, 32'hF, 32'h5, $sformatf("ISSUE_INTERVAL written at %s", edge_name(offset)));
+      end else begin
+        reset_transfer(offset, low_cycles, 1'b0, REG_CTRL, '0, 3'd2, rdata, error);
+        if (error || rdata !== 32'h1)
+          fail($sformatf("a read of CTRL taken at %s returned %h with hresp %b, expected 00000001 OKAY",
+                         edge_name(offset), rdata, error));
+      end
+    end
+
+    // taken at the first edge after the fall, a local read, and a refused size
+    reset_transfer(-9, 10, 1'b0, REG_ID, '0, 3'd2, rdata, error);
+    if (error || rdata !== 32'h5046_4501)
+      fail($sformatf("ID read %h in a transfer taken at the first edge of a reset", rdata));
+    reset_transfer(-1, 12, 1'b0, REG_CTRL, '0, 3'd0, rdata, error);
+    if (!error)
+      fail("a byte read of CTRL taken in a reset did not answer ERROR");
+    reg_write(REG_CTRL, 32'h3);
+    reg_write(REG_ISSUE_INTERVAL, 32'h8);
+  endtask
+
   task automatic test_reset_hclk();
     logic [31:0] rdata;
     logic [31:0] expected [4];
@@ -2369,6 +2733,7 @@ module pfe_tb;
     expected[1] = 32'h8;
     expected[2] = 32'h2;
     expected[3] = 32'h8;
+    reset_transfer_checks();
     random_traffic(4000, 64, 'h8000, 64, 30);
 
     for (int round = 0; round < 16; round++) begin

@@ -15,11 +15,22 @@ module pfe_tb_ahb (
   input  logic        hresp
 );
 
-  // The bench is the only master, so the bus's HREADY is the slave's own.
-  assign hready = hreadyout;
+  // BUS
+  // The interconnect routes the HREADYOUT of the slave that owns the data phase to HREADY. The
+  // slave owns it after a transfer to it is taken, and the default slave, always ready, otherwise.
+  // The interconnect is not reset by hresetn.
+  logic data_select;
+
+  always @(posedge hclk) begin
+    if (hready)
+      data_select <= hsel && htrans[1];
+  end
+
+  assign hready = data_select ? hreadyout : 1'b1;
 
   logic busy;
   logic start_now;
+  logic follow_reset;
   int   wait_limit;
 
   initial begin
@@ -31,8 +42,10 @@ module pfe_tb_ahb (
     hburst = 3'd0;
     hprot = 4'b0011;
     hwdata = '0;
+    data_select = 1'b0;
     busy = 1'b0;
     start_now = 1'b0;
+    follow_reset = 1'b1;
     wait_limit = 4000;
   end
 
@@ -40,7 +53,7 @@ module pfe_tb_ahb (
   // Drives the address phase at a falling edge and returns after the data
   // phase ends. With start_now set, called at a falling edge, the address
   // phase starts at once. A transfer ends early when hresetn falls, as the
-  // bus master is reset with the slave.
+  // bus master is reset with the slave, unless follow_reset is 0.
   task automatic transfer(input logic write, input logic [31:0] addr, input logic [31:0] wdata,
                           input logic [2:0] size, output logic [31:0] rdata, output logic error,
                           output logic timed_out);
@@ -59,7 +72,7 @@ module pfe_tb_ahb (
 
     waited = 0;
     @(posedge hclk);
-    while (!hreadyout && hresetn) begin
+    while (!hready && (hresetn || !follow_reset)) begin
       waited++;
       if (waited > wait_limit) begin
         timed_out = 1'b1;
@@ -76,7 +89,7 @@ module pfe_tb_ahb (
 
     waited = 0;
     @(posedge hclk);
-    while (!hreadyout && !timed_out && hresetn) begin
+    while (!hready && !timed_out && (hresetn || !follow_reset)) begin
       waited++;
       if (waited > wait_limit) begin
         timed_out = 1'b1;
