@@ -1218,3 +1218,77 @@ Open
 - DRT-1231 on a kept wire (K13) has no metal-only answer yet. It did not
   come in the part of trial M2 that ran, but the stops of K13 came in the
   third iteration, which M2 did not reach.
+
+Reset and issue defects of release 1.1
+--------------------------------------
+
+Five defects of the release 1.1 RTL were found at the ports and in the
+register crossing after F10. Each is mended at its cause in release 1.2,
+and each of the first four has a bench check that fails on the release 1.1
+RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - defect
+     - cause
+     - mend and check
+   * - A register transfer taken while ``hresetn`` is low, or up to the
+       second ``hclk`` edge after its release, ended OKAY without being
+       performed.
+     - The slave was held in idle by its synchronized reset, which ignored
+       the address phase, and left reset by ending that data phase with
+       OKAY and reset-value data.
+     - The address phase and its decode are kept in flops without reset and
+       a deferred transfer is served after the release.
+       ``test=reset_hclk`` takes a read and a write at each edge from
+       two before the release to one after it.
+   * - At ``ISSUE_INTERVAL`` 0 or 1, waiting requests left every second
+       edge.
+     - The class choice, registered a cycle ahead, was made in a load
+       cycle from the flags before that load, so it took the loaded entry
+       again.
+     - In a load cycle the choice is made as the load leaves the flags,
+       and the load only selects it at the register. ``test=full`` checks
+       the spacing at intervals 0, 1 and 2 with class order and rotation.
+   * - With ``BANK_CAP`` 0, MBIST never left its drain.
+     - The drain needed an empty miss queue, and a prefetch entry whose
+       bank may not issue never leaves it.
+     - No probe is sent at a cap of 0, no prefetch is chosen while traffic
+       is held, and the drain accepts prefetch entries never issued.
+       ``test=mbist`` runs a test with prefetch entries waiting at a cap
+       of 0.
+   * - Ready and valid outputs were still 1 at the first edge after a
+       reset input fell.
+     - The output flops reset synchronously, at the next edge.
+     - The outputs are their flops ANDed with a synchronizer output, which
+       asserts at once. ``test=reset_clk`` and ``test=reset_hclk`` check
+       the outputs between the fall and the next edge.
+   * - ``hresetn`` falling at the edge that raises a register request could
+       let the ``clk`` side perform the previous transfer.
+     - The request flop and the holding registers' clock gate both took
+       ``raise``, which falls with the reset, and could resolve apart.
+     - The gate's enable comes from flops alone and the holding registers
+       load on every edge at which the request may rise. No zero-delay
+       simulation can show the race, so the specification gives the
+       reason in its section on a reset of one domain alone.
+
+Open
+~~~~
+
+- The AHB slave's record of a transfer taken in reset has no reset, so it
+  is unknown at power-up until ``ahb_hready`` has been high at one ``hclk``
+  edge. The integration notes require that of the interconnect, and the
+  own four-state reset check drives ``ahb_hready`` high. A bus on which
+  ``ahb_hready`` is this slave's ``ahb_hreadyout`` alone would not meet it.
+- The holding registers also load ``ahb_hwdata`` at the edge where
+  ``hresetn`` may fall. A master reset by the same ``hresetn`` whose write
+  data changes inside that edge's setup window could leave mixed data
+  beside a request that rises. AHB-Lite holds write data stable through
+  wait states only for a master that is not in reset.
+- The ``db_cmd`` and ``mc_req`` payloads clear at the first ``clk`` edge
+  after ``rst_n`` falls, not at once, while their valid outputs fall at
+  once. The interface document says so.
+- No bench run puts a prefetch entry with a dirty victim into an MBIST
+  drain, so that term of the drain's idle condition is not exercised.
