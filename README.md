@@ -25,11 +25,13 @@ threads, record `runs/2026-12-23-tenth-pass.rst`). Release 1.0 is commit
 6a05b0f, run F5.
 
 **The head is not a release.** It carries the work toward release 1.2, an
-ECO-ready base with the same function: spare cells for a metal-only fix,
-the scan stitch capping scan-enable fanout, the MBIST fail path under test
-and tests for the two mutants that survived F10's draw. The flow from the
-spare stage on differs from c77a1e5, and no release pass has run on the
-head yet; trials on it are recorded in `runs/2026-12-23-spare-trials.rst`.
+ECO-ready base: spare cells for a metal-only fix, the scan stitch capping
+scan-enable fanout, the MBIST fail path under test, tests for the two
+mutants that survived F10's draw, and the RTL mends of five reset and issue
+defects of release 1.1 (design review, section Reset and issue defects of
+release 1.1). The RTL and the flow from the spare stage on differ from
+c77a1e5, and no release pass has run on the head yet. Trials are recorded
+in `runs/2026-12-23-spare-trials.rst` and `runs/2026-12-24-trials.rst`.
 Every figure in the table below is still release 1.1's.
 
 ## Targets
