@@ -1012,15 +1012,14 @@ Spare cells
 The specification (section Spare cells) gives the kinds and the placement.
 The choices that the trials below decided:
 
-- Spare flops are in the chains and clocked through their group's clock
-  gate. A flop whose clock is tied off is an unclocked register, which
-  sign-off's constrained check does not allow, and a spare clock gate with
-  its enables tied would hold its clock constant in the timer in the same
-  way. Free on ``clk``, the 156 spare flops of trial H1 drew 0.18 mW and
-  their share of the tree another 0.24 mW, which took the routed layout of
-  the head to 58.05 mW before the ECO, over the goal of 58.0 mW. The group's
-  gate now takes the enable of the MBIST status gate through one buffer,
-  a signal that is live for the timer and low under traffic.
+- Spare flops are on ``clk`` and in the chains. A flop whose clock is tied
+  off is an unclocked register, which sign-off's constrained check does not
+  allow, and a spare clock gate with its enables tied would hold its clock
+  constant in the timer in the same way. The cost is clock power, about
+  2 uW a flop at TT on F10's figures (1.07 uW of internal power for a free
+  flop with quiet data, and its share of the leaf wire), so the 156 spare
+  flops cost about 0.3 mW of the 0.32 mW that release 1.1 left under the
+  goal.
 - A triangular lattice covers the plane with the fewest points for a given
   reach. At a 32 um pitch (18.5 um at most to a point) the readiness at
   global route left 0.4 um of the 20 um target for delay cells, so the
@@ -1042,8 +1041,7 @@ Metal-only changes on the routed block
 
 Release 1.2 places spare groups (``spare_g*``) across the core, with their
 gate inputs tied low in their group, their outputs open, the gates
-dont_touch and the spare flops behind their group's clock gate. The
-release after it is to take
+dont_touch and the spare flops on ``clk``. The release after it is to take
 spares for a functional fix by changing metal only. Such a change keeps
 every cell, fill included, in the place it has in the frozen database
 (sign-off's ``[frozen]`` with ``base_layers``), and it should rewire only

@@ -556,11 +556,10 @@ coordinates. Every spare instance name begins with ``spare_``.
 The spare gates are in the netlist and in every view. Their inputs are tied
 low inside their group and their outputs are open, so they are constant
 and never switch, and they carry no timing arc that matters to the SoC.
-The spare flops are clocked through their group's spare clock gate, which
-is enabled with the MBIST status registers and by ``scan_en``, and they are
-on the scan chains with their data input tied low. The chain lengths of the
-scan chain file include them, the tester shifts them like any other flop,
-and under traffic they draw no clock power.
+The spare flops are on ``clk`` and on the scan chains, with their data
+input tied low, so the chain lengths of the scan chain file include them
+and the tester shifts them like any other flop. They draw clock power like
+any free-running flop.
 
 A fix by metal only is made by the block's owners and delivered as a new
 release of the same outline, pins and base layers. It takes the nearest

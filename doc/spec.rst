@@ -1511,8 +1511,7 @@ histogram of the final netlist (release 1.1, run F10):
    * - clock gate
      - ICGx1
      - 293
-     - a gated register group for a new function, once its two spare flops
-       are moved to another leaf
+     - a gated register group for a new function
    * - tie
      - TIEHIx1, and the group's TIELOx1
      - 152 TIEHI
@@ -1524,18 +1523,14 @@ cell. Every gate input of a group is tied to one of its TIELOx1 cells, at
 most 16 inputs a tie cell, and every output is open. Gates and ties are
 dont_touch, so no repair resizes, moves or removes them.
 
-Spare flops and the group's clock gate are handled apart, because the tree
-builder stops on a clock pin that it may not touch. The group's clock gate
-takes ``clk``, ``scan_en`` as its test enable and, through one buffer beside
-``u_mbist.u_status_gate``, that gate's enable, and it clocks the group's two
-flops. The flops are therefore clocked in every mode for timing and shift
-with their chains, but under traffic they draw no clock power, since the
-MBIST status registers are never written then. Free on ``clk``, the 156
-flops of trial H1 drew 0.42 mW with their share of the tree. Their data
-input is tied low, and the scan stitch puts them on a chain like every
-other scan flop. An ECO that takes a spare flop connects its data input,
-keeps its place in the chain, and moves its clock pin to the leaf net of
-the new register's group. The flop has no reset pin, like every register of the
+Spare flops are handled apart, because the tree builder stops on a register
+that it may not touch. A spare flop takes its clock from ``clk`` at the
+spare stage and becomes a free sink of the tree. Its data input is tied low,
+and the scan stitch puts it on a chain like every other scan flop, so the
+16 chains stay within 0.12% of their mean. An ECO that takes a spare flop
+connects its data input, keeps its place in the chain and its clock, and
+moves its clock pin to a gated leaf net only where the new register belongs
+to a gated group. The flop has no reset pin, like every register of the
 block, so a synchronous reset goes through a spare NOR2 or AND2 in front of
 its data input. Its output is inverted, and a spare inverter gives the true
 value.

@@ -162,33 +162,14 @@ for {set y [expr {[$core yMin] + $row_pitch / 2}]} {$y < [$core yMax]} {incr y $
   incr line
 }
 
-# SPARE FLOP CLOCK
-# A full group's flops are clocked through the group's clock gate, whose enable is the MBIST status
-# gate's, so that timing sees them clocked in every mode while under traffic they draw no clock
-# power (156 flops on the free clock drew 0.42 mW in trial H1). One buffer beside the status gate
-# drives every group's enable, which adds one load to that gate's enable path.
-set status_gate [$block findInst u_mbist.u_status_gate.u_icg]
-if {$status_gate eq "NULL"} {
-  puts "check: FAIL no MBIST status clock gate u_mbist.u_status_gate.u_icg to enable the spare flops"
-  exit 1
-}
-set enable_buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] enable_buffer_spare_flops]
-[$enable_buffer findITerm A] connect [[$status_gate findITerm ENA] getNet]
-set spare_enable [odb::dbNet_create $block spare_flop_enable]
-[$enable_buffer findITerm Y] connect $spare_enable
-$enable_buffer setLocation {*}[$status_gate getLocation]
-$enable_buffer setPlacementStatus PLACED
-set scan_enable [[$block findBTerm scan_en] getNet]
-set clock [[$block findBTerm clk] getNet]
-
 # PLACE
-# Every input of a group goes to one of its tie-low cells, except the clock gate's and the flops'
-# clock pins, and the flops' scan pins, which the stitch connects.
+# Every input of a group goes to one of its tie-low cells, the clock gate's clock too. Spare flops
+# take their clock from clk, so that the tree reaches them, and the stitch connects their scan
+# pins.
 proc input_count {group} {
   global db
   set count 0
   foreach {kind cell copies} $group {
-    if {$kind eq "icg"} continue
     foreach mterm [[$db findMaster ${cell}_ASAP7_75t_L] getMTerms] {
       if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ni {SIGNAL CLOCK}} continue
       if {$kind ne "flop" || [$mterm getName] ni {CLK SI SE}} {
@@ -201,7 +182,6 @@ proc input_count {group} {
 
 proc place_group {type x y radius_um} {
   global block db dbu row_height full_group logic_group inputs_per_tie groups area handle
-  global spare_enable scan_enable clock
   set group [expr {$type eq "full" ? $full_group : $logic_group}]
   lappend group tielo TIELOx1 [expr {([input_count $group] + $inputs_per_tie - 1) / $inputs_per_tie}]
   set width [group_width $group]
@@ -240,27 +220,15 @@ proc place_group {type x y radius_um} {
     }
   }
 
-  set gated NULL
-  foreach entry $insts {
-    lassign $entry kind inst
-    if {$kind ne "icg"} continue
-    set gated [odb::dbNet_create $block ${prefix}_gclk]
-    $gated setSigType CLOCK
-    [$inst findITerm GCLK] connect $gated
-    [$inst findITerm CLK] connect $clock
-    [$inst findITerm ENA] connect $spare_enable
-    [$inst findITerm SE] connect $scan_enable
-  }
-
   set tied 0
   foreach entry $insts {
     lassign $entry kind inst
-    if {$kind in {tielo icg}} continue
+    if {$kind eq "tielo"} continue
     foreach iterm [$inst getITerms] {
       if {![$iterm isInputSignal]} continue
       set pin [[$iterm getMTerm] getName]
       if {$kind eq "flop" && $pin eq "CLK"} {
-        $iterm connect [expr {$gated ne "NULL" ? $gated : $clock}]
+        $iterm connect [[$block findBTerm clk] getNet]
         continue
       }
       if {$kind eq "flop" && $pin in {SI SE}} continue
@@ -269,11 +237,11 @@ proc place_group {type x y radius_um} {
     }
   }
 
-  # Gates and ties keep their size and connections through every repair. Flops and the clock gate
-  # stay free, since the tree builder stops on a clock pin it may not touch.
+  # Gates and ties keep their size and connections through every repair. Flops stay free, since
+  # the tree builder stops on a register it may not touch.
   foreach entry $insts {
     lassign $entry kind inst
-    if {$kind ni {flop icg}} {
+    if {$kind ne "flop"} {
       $inst setDoNotTouch 1
     }
   }
