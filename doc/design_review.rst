@@ -1015,11 +1015,14 @@ The choices that the trials below decided:
 - Spare flops are on ``clk`` and in the chains. A flop whose clock is tied
   off is an unclocked register, which sign-off's constrained check does not
   allow, and a spare clock gate with its enables tied would hold its clock
-  constant in the timer in the same way. The cost is clock power, about
-  2 uW a flop at TT on F10's figures (1.07 uW of internal power for a free
-  flop with quiet data, and its share of the leaf wire), so the 156 spare
-  flops cost about 0.3 mW of the 0.32 mW that release 1.1 left under the
-  goal.
+  constant in the timer in the same way. The cost is clock power: in trial
+  H1 the 156 spare flops drew 0.18 mW and their share of the tree another
+  0.24 mW, which took the routed layout of the head to 58.05 mW before the
+  ECO, over the goal of 58.0 mW. Clocking them through their group's clock
+  gate, with the MBIST status gate's enable, kept them live for the timer,
+  but the tree builder then padded the 76 early two-flop branches and the
+  tree's mean insertion at SS rose to 349.1 ps (trial H3), so the spare
+  flops stay on ``clk`` and their power is open.
 - A triangular lattice covers the plane with the fewest points for a given
   reach. At a 32 um pitch (18.5 um at most to a point) the readiness at
   global route left 0.4 um of the 20 um target for delay cells, so the
