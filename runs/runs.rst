@@ -14,7 +14,8 @@ and the F5 rows those of the fifth, the release run of 1.0. The T rows are
 trials of the tree stage alone on F5's placement, and the F6 rows the
 stages of the sixth pass, the release 1.1 candidate. The E rows are trials
 of the ECO and sign-off alone, on F8's databases up to the route stage, and
-the F10 rows the stages of the tenth pass, the release run of 1.1. The G rows are trials of the release 1.2 flow with spare cells.
+the F10 rows the stages of the tenth pass, the release run of 1.1. The G rows are trials of the release 1.2 flow with spare cells, and the H rows
+trials of the spare flops' power and of the mended RTL.
 
 .. list-table::
    :header-rows: 1
@@ -525,3 +526,36 @@ the F10 rows the stages of the tenth pass, the release run of 1.1. The G rows ar
      - 73,719
      - 10,831.3
      - `spare trials <2026-12-23-spare-trials.rst>`_
+   * - H1
+     - 2655a4c
+     - route, stopped in the first ECO round; sign-off's power on the route
+     - +15.3 (global route)
+     - 0
+     - -2.9 (SS), -26.4 (FF), before the ECO
+     - 0
+     - 0 router violations; 58.046 mW at the route
+     - 72,896
+     - 10,765.3
+     - `trials H1 to H3 <2026-12-24-trials.rst>`_
+   * - H2
+     - 5e4899f
+     - global route; sign-off's structure, equiv, crossings, rtl and gatesim on the placement
+     - +12.5 (global route)
+     - 0
+     - -12.8 (SS), -29.0 (FF), before the ECO
+     - 0
+     - n/a
+     - 73,646
+     - 10,829.9
+     - `trials H1 to H3 <2026-12-24-trials.rst>`_
+   * - H3
+     - f122335
+     - tree; spare flops behind their group's gate
+     - +20.4 (tree)
+     - 0
+     - +17.3 (SS), +4.2 (FF), tree
+     - n/a
+     - n/a
+     - 73,761
+     - 10,887.8
+     - `trials H1 to H3 <2026-12-24-trials.rst>`_
