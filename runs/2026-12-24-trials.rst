@@ -152,7 +152,9 @@ placement. The tree did not:
 The 76 two-flop branches behind the spare gates came out early, and the
 padding that brings early gated branches to the mean took 35 more gates and
 233 more buffers and moved the mean up by 20 ps, which leaves no room for
-the routed target. Commit a69954e puts the spare flops back on ``clk``. The
+the routed target. At global route H3 read setup +14.8 ps at SS and hold
+-5.7 and -27.4 ps at SS and FF before the ECO, with the port registers
+within 23.0 ps of their mean. Commit a69954e puts the spare flops back on ``clk``. The
 spare flops' power is open. The next candidates are fewer spare flops or
 moving each one after the tree onto a nearby leaf of a rarely open clock
 gate, where no builder balances it again.

@@ -550,12 +550,12 @@ trials of the spare flops' power and of the mended RTL.
      - `trials H1 to H3 <2026-12-24-trials.rst>`_
    * - H3
      - f122335
-     - tree; spare flops behind their group's gate
-     - +20.4 (tree)
+     - global route; spare flops behind their group's gate
+     - +14.8 (global route)
      - 0
-     - +17.3 (SS), +4.2 (FF), tree
+     - -5.7 (SS), -27.4 (FF), before the ECO
+     - 0
      - n/a
+     - 73,848
      - n/a
-     - 73,761
-     - 10,887.8
      - `trials H1 to H3 <2026-12-24-trials.rst>`_
