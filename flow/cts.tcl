@@ -20,6 +20,17 @@ foreach inst [$block getInsts] {
   }
 }
 
+# SPARE FLOP CLOCK PINS
+# Spare flops stay out of the tree, which would otherwise build and pad branches for them, and are
+# hung on the nearest leaf after it.
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_g\d+_flop\d+$} [$inst getName]]} {
+    lappend spare_flops $inst
+    [$inst findITerm CLK] disconnect
+  }
+}
+
 # CLOCK GATE SPLIT
 # A clock gate of many registers spread over a tag pipeline drives a deep tree of its own, and
 # the builder pads every other branch to that depth. Each such gate is copied, one copy per group
@@ -225,6 +236,84 @@ for {set pass 0} {$pass < 3} {incr pass} {
   incr padded $count
   if {!$count} break
 }
+estimate_parasitics -placement
+
+# SPARE FLOP LEAVES
+# Each spare flop joins the nearest leaf net of clk behind a clock gate within 20 um, else the
+# nearest leaf net of clk of either kind, so that it draws clock power only while that gate is open and takes the
+# leaf's arrival. A leaf is a clock buffer whose net drives register clock pins and nothing else;
+# hclk and tck leaves are left out.
+proc register_clock_pin {iterm} {
+  set master [[$iterm getInst] getMaster]
+  expr {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(DFF|SDF)} [$master getName]]}
+}
+proc clock_root {net} {
+  global block
+  set source [lindex [pfe_clock_source $net] 0]
+  set inst [$block findInst $source]
+  if {$inst eq "NULL"} {
+    return [list $source 0]
+  }
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    return [list $source 0]
+  }
+  list [lindex [pfe_clock_source [[$inst findITerm CLK] getNet]] 0] 1
+}
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+  set registers 0
+  set other 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[register_clock_pin $iterm]} {
+      incr registers
+    } else {
+      incr other
+    }
+  }
+  if {!$registers || $other} continue
+  lassign [clock_root $net] root gated
+  if {$root ne "clk"} continue
+  lassign [$inst getLocation] x y
+  lappend leaves [list $net $x $y $gated]
+}
+if {![llength $leaves]} {
+  puts "check: FAIL no leaf net of clk found for the spare flops"
+  exit 1
+}
+set reach [expr {20 * $dbu}]
+set gated_joins 0
+set longest 0
+foreach flop $spare_flops {
+  lassign [$flop getLocation] fx fy
+  set best_gated {}
+  set best_any {}
+  foreach leaf $leaves {
+    lassign $leaf net x y gated
+    set distance [expr {abs($x - $fx) + abs($y - $fy)}]
+    if {$gated && $distance <= $reach && (![llength $best_gated] || $distance < [lindex $best_gated 1])} {
+      set best_gated [list $net $distance]
+    }
+    if {![llength $best_any] || $distance < [lindex $best_any 1]} {
+      set best_any [list $net $distance]
+    }
+  }
+  set best [expr {[llength $best_gated] ? $best_gated : $best_any}]
+  if {![llength $best]} {
+    puts "check: FAIL no leaf net of clk for [$flop getName]"
+    exit 1
+  }
+  [$flop findITerm CLK] connect [lindex $best 0]
+  if {[llength $best_gated]} {
+    incr gated_joins
+  }
+  set longest [expr {max($longest, [lindex $best 1])}]
+}
+puts [format "spare flops: %d hung on leaves, %d behind a clock gate, at most %.1f um from the leaf buffer" \
+  [llength $spare_flops] $gated_joins [expr {double($longest) / $dbu}]]
 estimate_parasitics -placement
 
 # SRAM CLOCK TREE
