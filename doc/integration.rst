@@ -558,8 +558,10 @@ low inside their group and their outputs are open, so they are constant
 and never switch, and they carry no timing arc that matters to the SoC.
 The spare flops are on ``clk`` and on the scan chains, with their data
 input tied low, so the chain lengths of the scan chain file include them
-and the tester shifts them like any other flop. They draw clock power like
-any free-running flop.
+and the tester shifts them like any other flop. Each one hangs on a leaf
+net of the clock tree, behind a functional clock gate where one has a leaf
+within 20 um, so most of them draw clock power only while that gate is
+open.
 
 A fix by metal only is made by the block's owners and delivered as a new
 release of the same outline, pins and base layers. It takes the nearest

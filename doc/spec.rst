@@ -1524,13 +1524,19 @@ most 16 inputs a tie cell, and every output is open. Gates and ties are
 dont_touch, so no repair resizes, moves or removes them.
 
 Spare flops are handled apart, because the tree builder stops on a register
-that it may not touch. A spare flop takes its clock from ``clk`` at the
-spare stage and becomes a free sink of the tree. Its data input is tied low,
-and the scan stitch puts it on a chain like every other scan flop, so the
-16 chains stay within 0.12% of their mean. An ECO that takes a spare flop
-connects its data input, keeps its place in the chain and its clock, and
-moves its clock pin to a gated leaf net only where the new register belongs
-to a gated group. The flop has no reset pin, like every register of the
+that it may not touch, and pads the branch of a clock gate that drives only
+a few registers. A spare flop takes its clock from ``clk`` at the spare
+stage. Its data input is tied low, and the scan stitch puts it on a chain
+like every other scan flop, so the 16 chains stay within 0.12% of their
+mean. The clock tree stage takes the spare flops' clock pins off before the
+tree is built. After the tree and its pads, it hangs each spare flop on the
+nearest leaf net of ``clk`` behind a clock gate whose leaf buffer is within
+20 um, or else on the nearest leaf net of either kind. A spare flop then
+draws clock power only while that gate is open, and takes the leaf's
+arrival. An ECO that takes a spare flop connects its data input, keeps its
+place in the chain, and moves its clock pin to a leaf net of the new
+register's own clock group where that differs from the leaf it hangs on.
+The flop has no reset pin, like every register of the
 block, so a synchronous reset goes through a spare NOR2 or AND2 in front of
 its data input. Its output is inverted, and a spare inverter gives the true
 value.
