@@ -117,6 +117,106 @@ pfe_read_sdc $::env(PFE_SDC)
 # legalized first: trimmed on unlegalized buffers, the tag pipeline 1 branches of a trial moved
 # from the mean to 40 ps after it once legalized.
 #
+# LEAVES ACROSS A MACRO
+# The builder clusters registers by distance and does not see the macros. Registers that detailed
+# placement pushed off a macro to both of its sides can share a leaf net, whose wire the router
+# then takes round the macro: in trial H4 a tag pipeline 0 leaf net with registers 23 um apart on
+# either side of an SRAM was 28.3 fF and its far registers 33 ps late at SS, and the routed skew
+# came to 96.8 ps. Such a net keeps its buffer for the side with more registers, and the other
+# side gets a copy of the buffer on the same input net.
+proc macro_boxes {} {
+  set block [ord::get_db_block]
+  set halo [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+  return $boxes
+}
+set macro_boxes [macro_boxes]
+
+# The side of a macro box that a point is on: west or east within its rows, south or north within
+# its columns, and none elsewhere.
+proc macro_side {box x y} {
+  lassign $box x0 y0 x1 y1
+  if {$y >= $y0 && $y <= $y1} {
+    if {$x < $x0} { return west }
+    if {$x > $x1} { return east }
+  }
+  if {$x >= $x0 && $x <= $x1} {
+    if {$y < $y0} { return south }
+    if {$y > $y1} { return north }
+  }
+  return none
+}
+
+proc opposite_sides {box x0 y0 x1 y1} {
+  set a [macro_side $box $x0 $y0]
+  set b [macro_side $box $x1 $y1]
+  expr {($a eq "west" && $b eq "east") || ($a eq "east" && $b eq "west") ||
+        ($a eq "south" && $b eq "north") || ($a eq "north" && $b eq "south")}
+}
+
+proc across_macro {x0 y0 x1 y1} {
+  foreach box $::macro_boxes {
+    if {[opposite_sides $box $x0 $y0 $x1 $y1]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set leaf_splits 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[string match BUF* [$master getName]] || [string match ICG* [$master getName]] || [$master isBlock]} {
+      set sinks {}
+      break
+    }
+    set box [[$iterm getInst] getBBox]
+    lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  if {[llength $sinks] < 2} continue
+  foreach box $macro_boxes {
+    set sides [dict create]
+    foreach sink $sinks {
+      lassign $sink iterm x y
+      dict lappend sides [macro_side $box $x $y] $iterm
+    }
+    set pair {}
+    foreach {a b} {west east south north} {
+      if {[dict exists $sides $a] && [dict exists $sides $b]} {
+        set pair [list $a $b]
+      }
+    }
+    if {![llength $pair]} continue
+    lassign $pair a b
+    set moved [expr {[llength [dict get $sides $a]] < [llength [dict get $sides $b]] ? $a : $b}]
+    incr leaf_splits
+    set copy [odb::dbInst_create $block [$inst getMaster] "clkbuf_macro_split_$leaf_splits"]
+    set copy_net [odb::dbNet_create $block "clknet_macro_split_$leaf_splits"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    foreach iterm [dict get $sides $moved] {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    $copy setLocation {*}[$inst getLocation]
+    $copy setPlacementStatus PLACED
+    break
+  }
+}
+puts "clock leaves: $leaf_splits leaf nets split at a macro"
+#
 # LEAF BUFFERS AT THEIR REGISTERS
 # The builder leaves a leaf buffer at its own branch point, and in run F6 nine leaf nets of tag
 # pipeline 0 had their buffer 23 to 33 um from their registers and broke the clock slew limit
@@ -294,6 +394,7 @@ foreach flop $spare_flops {
   foreach leaf $leaves {
     lassign $leaf net x y gated
     set distance [expr {abs($x - $fx) + abs($y - $fy)}]
+    if {[across_macro $x $y $fx $fy]} continue
     if {$gated && $distance <= $reach && (![llength $best_gated] || $distance < [lindex $best_gated 1])} {
       set best_gated [list $net $distance]
     }
