@@ -1015,14 +1015,18 @@ The choices that the trials below decided:
 - Spare flops are on ``clk`` and in the chains. A flop whose clock is tied
   off is an unclocked register, which sign-off's constrained check does not
   allow, and a spare clock gate with its enables tied would hold its clock
-  constant in the timer in the same way. The cost is clock power: in trial
-  H1 the 156 spare flops drew 0.18 mW and their share of the tree another
-  0.24 mW, which took the routed layout of the head to 58.05 mW before the
-  ECO, over the goal of 58.0 mW. Clocking them through their group's clock
-  gate, with the MBIST status gate's enable, kept them live for the timer,
-  but the tree builder then padded the 76 early two-flop branches and the
-  tree's mean insertion at SS rose to 349.1 ps (trial H3), so the spare
-  flops stay on ``clk`` and their power is open.
+  constant in the timer in the same way. As free sinks of the tree, in
+  trial H1, the 156 spare flops drew 0.18 mW and their share of the tree
+  another 0.24 mW, which took the routed layout to 58.05 mW before the ECO,
+  over the goal of 58.0 mW. Clocking them through their group's clock gate,
+  with the MBIST status gate's enable, kept them live for the timer, but
+  the tree builder then padded the 76 early two-flop branches and the
+  tree's mean insertion at SS rose to 349.1 ps (trial H3). The tree stage
+  now takes their clock pins off before the tree and hangs each one after
+  it on the nearest leaf net behind a clock gate within 20 um, else on the
+  nearest leaf net. In trial H4, 137 of 152 landed behind a gate, the tree
+  kept its mean (335.0 ps at SS), and sign-off's power check read
+  57.83 mW on the route, 0.22 mW under H1's with the mended RTL in.
 - A triangular lattice covers the plane with the fewest points for a given
   reach. At a 32 um pitch (18.5 um at most to a point) the readiness at
   global route left 0.4 um of the 20 um target for delay cells, so the
@@ -1038,6 +1042,29 @@ The choices that the trials below decided:
 Sign-off's structure, equivalence and crossing checks passed on a stitched
 placement with the spares (trial G2), so the spares need no entry in the
 configuration.
+
+Leaf nets across a macro
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree builder clusters registers by distance and does not see the
+macros. Detailed placement pushes registers that global placement left
+over an SRAM to either side of it, and a leaf net can take registers from
+both sides. In trial H4 such a leaf net of tag pipeline 0's read gate had
+its buffer and nine registers east of ``g_bank[0]`` macro 0 and two
+registers 23 um away on its west side, at the same height. The router took
+the wire round the macro: 28.3 fF against the tree's 3.8 fF estimate, a
+slew of 104.6 ps at the far registers, and those registers at 400.7 ps,
+33 ps after the rest of their net. The routed skew at SS read 96.8 ps, and
+the ECO's skew trim, which works from the early end, buffered 1,567 leaf
+nets. Run F8's latest register (``c3_data[45]``, 11 ps after its net's
+mean) fits the same picture, but it was not traced.
+
+The tree stage now splits a leaf net with registers on two sides of a
+macro (west and east within its rows, or south and north within its
+columns, halo included): the smaller side gets a copy of the leaf buffer
+on the same input net, and both buffers move to their registers' centre.
+A spare flop is not hung on a leaf across a macro from it. On H4's tree 35
+leaf nets were split (trial H5).
 
 Metal-only changes on the routed block
 --------------------------------------

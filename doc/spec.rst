@@ -1879,6 +1879,15 @@ to the nearest leaf net of the same gate, if its driver is within 15 um,
 which also clocks it at the depth of its siblings. In run F3 one of them had
 66.6 ps of clock slew at TT, against 60 ps.
 
+The tree builder clusters registers by distance and does not see the
+macros, so a leaf net can take registers from both sides of an SRAM, and
+the router then takes its wire round the macro. After the tree, a leaf net
+with registers on two sides of a macro (west and east within its rows, or
+south and north within its columns, with the 2 um halo) is split: the
+smaller side gets a copy of the leaf buffer on the same input net, and
+both buffers move to their registers' centre (design review, section Leaf
+nets across a macro).
+
 Port budgets count from the mean clock arrival at the port registers, so a
 port register far from that mean loses the difference. After the tree a
 port register more than 30 ps from the mean moves to a leaf net of the same
