@@ -15,7 +15,7 @@ trials of the tree stage alone on F5's placement, and the F6 rows the
 stages of the sixth pass, the release 1.1 candidate. The E rows are trials
 of the ECO and sign-off alone, on F8's databases up to the route stage, and
 the F10 rows the stages of the tenth pass, the release run of 1.1. The G rows are trials of the release 1.2 flow with spare cells, and the H rows
-trials of the spare flops' power and of the mended RTL.
+trials of the spare flops' power, of the mended RTL and of the tree stage.
 
 .. list-table::
    :header-rows: 1
@@ -559,3 +559,25 @@ trials of the spare flops' power and of the mended RTL.
      - 73,848
      - n/a
      - `trials H1 to H3 <2026-12-24-trials.rst>`_
+   * - H4
+     - 6151cb4
+     - route, stopped in the first ECO round; sign-off's power on the route
+     - +12.0 (global route)
+     - 0
+     - -17.0 (SS), -32.8 (FF), before the ECO
+     - 0
+     - 0 router violations; 57.826 mW at the route; routed clk skew 96.8 ps at SS
+     - 73,518
+     - 10,823.7
+     - `trials H4 and H5 <2026-12-24-clock-trials.rst>`_
+   * - H5
+     - 0b0aa1c
+     - route on H4's placement; routed clock read before the ECO
+     - +12.4 (global route)
+     - 0
+     - +1.2 (SS), -22.3 (FF), before the ECO
+     - 0
+     - 0 router violations; routed clk spread 60.6 ps at SS before the trim
+     - 73,561
+     - 10,830.0
+     - `trials H4 and H5 <2026-12-24-clock-trials.rst>`_

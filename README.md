@@ -30,8 +30,14 @@ scan-enable fanout, the MBIST fail path under test, tests for the two
 mutants that survived F10's draw, and the RTL mends of five reset and issue
 defects of release 1.1 (design review, section Reset and issue defects of
 release 1.1). The RTL and the flow from the spare stage on differ from
-c77a1e5, and no release pass has run on the head yet. Trials are recorded
-in `runs/2026-12-23-spare-trials.rst` and `runs/2026-12-24-trials.rst`.
+c77a1e5, and no release pass has run on the head yet. The tree stage now
+hangs the spare flops on leaf nets after the tree, which took sign-off's
+power reading of the route stage to 57.83 mW (trial H4, goal 58.0), and
+splits leaf nets whose registers lie on two sides of a macro: on H4's
+placement the routed `clk` spread at SS before the ECO fell from 96.8 to
+60.6 ps (trial H5). Trials are recorded in
+`runs/2026-12-23-spare-trials.rst`, `runs/2026-12-24-trials.rst` and
+`runs/2026-12-24-clock-trials.rst`.
 Every figure in the table below is still release 1.1's.
 
 ## Targets
