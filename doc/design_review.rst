@@ -1253,9 +1253,10 @@ Reset and issue defects of release 1.1
 --------------------------------------
 
 Five defects of the release 1.1 RTL were found at the ports and in the
-register crossing after F10. Each is mended at its cause in release 1.2,
-and each of the first four has a bench check that fails on the release 1.1
-RTL.
+register crossing after F10, and a sixth, of the same cause as the first, in
+the mended RTL of commit 9706646. Each is mended at its cause in release
+1.2, and each but the fifth has a bench check that fails on the RTL before
+its mend.
 
 .. list-table::
    :header-rows: 1
@@ -1303,13 +1304,27 @@ RTL.
        load on every edge at which the request may rise. No zero-delay
        simulation can show the race, so the specification gives the
        reason in its section on a reset of one domain alone.
+   * - A register transfer whose data phase was open when ``hresetn``
+       fell alone ended OKAY after the release without its result (read
+       data 0, a write not performed), and an ERROR lost its second cycle.
+     - The slave left reset through idle, which ends any open data phase
+       with OKAY and reset-value data. Only a transfer taken during the
+       reset was kept, and the outputs' AND with the reset cut an ERROR
+       between its two cycles.
+     - Flops without reset follow the bus's data phase and the request
+       flop, and the slave answers an interrupted transfer after the
+       release: OKAY with its read data once the ``clk`` side has performed
+       it, else a two-cycle ERROR. The second cycle of an ERROR is not cut.
+       ``test=reset_hclk`` keeps the data phase open through 40 resets,
+       ``test=reset_clk`` cuts an ERROR that follows a ``rst_n``, and every
+       run checks that each ERROR's first cycle is followed by its second.
 
 Open
 ~~~~
 
-- The AHB slave's record of a transfer taken in reset has no reset, so it
-  is unknown at power-up until ``ahb_hready`` has been high at one ``hclk``
-  edge. The integration notes require that of the interconnect, and the
+- The AHB slave's records of a transfer taken in reset and of an open data
+  phase have no reset, so they are unknown at power-up until ``ahb_hready``
+  has been high at one ``hclk`` edge. The integration notes require that of the interconnect, and the
   own four-state reset check drives ``ahb_hready`` high. A bus on which
   ``ahb_hready`` is this slave's ``ahb_hreadyout`` alone would not meet it.
 - The holding registers also load ``ahb_hwdata`` at the edge where
@@ -1322,3 +1337,9 @@ Open
   once. The interface document says so.
 - No bench run puts a prefetch entry with a dirty victim into an MBIST
   drain, so that term of the drain's idle condition is not exercised.
+- A transfer to ``ID``, ``CLK_UP`` or an unmapped address that is open when
+  ``hresetn`` falls gets an ERROR after the release, though it has no
+  effect, so software repeats it.
+- No bench run has a request still up at the release of ``hresetn`` that
+  then ends by ``CLK_UP`` reading 0 for 16 cycles; the wait after the
+  release and that ERROR are each run only apart.

@@ -162,8 +162,14 @@ dirty data before either.
 ``clk`` and survive it. The slave holds ``ahb_hreadyout`` low while
 ``hresetn`` is low and at the first three rising edges of ``hclk`` that
 sample it high, so a transfer addressed to it in that time stalls the bus
-and is served after the release. The interconnect should therefore not
-address the slice while only its ``hresetn`` is low. ``ahb_hready`` must be
+and is served after the release. A data phase that is open when ``hresetn``
+falls stays open too, and is answered after the release: OKAY with its read
+data if the ``clk`` side performed it, else a two-cycle ERROR, which means it
+was not performed. An ERROR whose second cycle is presented at the fall
+ends at the next edge. The interconnect should therefore not address the
+slice while only its ``hresetn`` is low, and should keep routing
+``ahb_hreadyout`` to ``ahb_hready`` through that reset while the slice owns
+the data phase. ``ahb_hready`` must be
 high at one rising edge of ``hclk`` or more while ``hresetn`` is low at
 power-up, as the interconnect's default slave drives it, because the slave's
 record of a transfer taken in reset has no reset of its own.

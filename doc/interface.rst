@@ -113,10 +113,14 @@ reset.
    * - ``hresetn``
      - ``ahb_hreadyout`` is 0 with ``ahb_hresp`` OKAY from the moment
        ``hresetn`` falls, while it is low and at the first three rising edges
-       of ``hclk`` that sample it high.
+       of ``hclk`` that sample it high. The one exception is the second
+       cycle of an ERROR that is presented when ``hresetn`` falls: both stay
+       1 to the next rising edge, since AHB-Lite allows nothing between the
+       two cycles.
      - None on ``clk``: registers keep their values, and a register transfer
        already in its crossing is completed with its own address and data
-       or not at all.
+       or not at all. A data phase that is still open at the release is
+       answered after it (section Where requests meet).
    * - ``trst_n``
      - ``tap_tdo`` is 0. The TAP is in Test-Logic-Reset with IDCODE in its
        instruction register.
@@ -1354,11 +1358,23 @@ Resets and test
        comes once ``CLK_UP`` has read 0 for 16 ``hclk`` cycles in a row. A
        transfer whose request has not been raised when ``CLK_UP`` falls gets
        the ERROR without that wait.
-   * - ``hresetn`` falls while a register transfer is in its crossing.
+   * - ``hresetn`` falls while the data phase of a register transfer is
+       open.
      - The ``clk`` side performs it with its own address and data, or never
-       sees it. Reset values are never written. The interrupted transfer gets
-       no response, and a new access to a ``clk``-domain register waits until
-       the interrupted one has finished on the ``clk`` side.
+       sees it. Reset values are never written. The data phase stays open
+       through the reset and the first three ``hclk`` edges that sample
+       ``hresetn`` high, and the transfer is then answered: OKAY, with its
+       read data, once the ``clk`` side has performed it, and a two-cycle
+       ERROR if the ``clk`` side never saw it, so ERROR means that it was
+       not performed.
+       A transfer to ``ID``, ``CLK_UP`` or an unmapped address, and an
+       ERROR whose first cycle had not been sampled, get a two-cycle ERROR.
+       An ERROR whose second cycle is presented at the fall ends at the next
+       edge. A new access to a ``clk``-domain register waits until the
+       interrupted one has finished on the ``clk`` side. The answer reaches
+       a master that keeps the data phase open; an interconnect reset with
+       the slave drives ``ahb_hready`` high itself, and the slave then owes
+       nothing.
    * - An AHB transfer while ``hresetn`` is low or in the first cycle after
        it rises.
      - Its address phase is taken, also at the first ``hclk`` edge after

@@ -846,8 +846,9 @@ A reset of one domain alone
   just before the init walk still gets its answer. The feedthrough is not
   touched.
 - ``hresetn``: ``ahb_hreadyout`` and ``ahb_hresp`` are their flops ANDed with
-  the synchronized reset, so they fall with ``hresetn``, and the AHB slave
-  returns to idle at the next ``hclk`` edge. A register transfer already in
+  the synchronized reset, so they fall with ``hresetn``, except in the second
+  cycle of an ERROR, where both flops are 1 and the pair runs to its edge.
+  The AHB slave goes to its reset state at the next ``hclk`` edge. A register transfer already in
   its crossing completes on the ``clk`` side with its own address and data,
   or is never seen there, because the request flop and the holding registers
   have no reset. The holding registers load on every ``hclk`` edge at which
@@ -860,8 +861,17 @@ A reset of one domain alone
   with its decoded address phase in flops without reset, which follow
   ``ahb_hready`` through the reset, and is served at the first edge after the
   release. That record is known once ``ahb_hready`` has been high at one
-  ``hclk`` edge since power-up, as a default slave drives it. Nothing on
-  ``clk`` is reset.
+  ``hclk`` edge since power-up, as a default slave drives it. A master that
+  ``hresetn`` does not reset keeps an open data phase through it, so three
+  more flops without reset follow the bus: one samples at each edge with
+  ``ahb_hready`` high whether a transfer to the slave is taken, and so
+  whether its data phase is open, one notes that the open transfer's request
+  flop has risen, and one whether the last request ended with an
+  acknowledge. The last two follow the request flop, not the raise, so a
+  racing reset edge leaves them in step with it. At the first edge after the
+  release, a data phase that is open and not deferred waits for its request
+  if that is still up, ends OKAY with the read data if it was acknowledged,
+  and otherwise gets a two-cycle ERROR. Nothing on ``clk`` is reset.
 - ``trst_n``: the TAP goes to Test-Logic-Reset with IDCODE selected, and the
   MBIST run level clears. A test that is running is aborted, and the init
   walk runs before traffic resumes, because an aborted March leaves words
@@ -1187,14 +1197,19 @@ feedthrough, and the counters against the events seen.
        during the drain.
    * - ``test=reset_clk``
      - ``rst_n`` alone in mid-traffic with stale fills held, the first
-       request after ready, a second short reset, and five resets that fall
+       request after ready, a second short reset, five resets that fall
        100 to 1,000 ps after a ``clk`` edge with the ready and valid outputs
-       checked before the next edge.
+       checked before the next edge, and a read raised as ``rst_n`` falls
+       whose ERROR's first cycle is cut by ``hresetn``.
    * - ``test=reset_hclk``
      - ``hresetn`` alone at 16 points of a register write, an access in the
        first cycle after it, a read of ``CTRL`` and a write of
        ``ISSUE_INTERVAL`` taken at each edge from two before the release to
-       one after it, and ``ahb_hreadyout`` checked at the fall.
+       one after it, ``ahb_hreadyout`` checked at the fall, and a master
+       that is not reset keeping the data phase open while ``hresetn``
+       falls at 16 points of a read, of a write and at 8 points of a
+       refused access. Every run checks that each ERROR's first cycle is
+       followed by its second.
    * - ``test=reset_tck``
      - Power-up with ``tck`` stopped, and ``trst_n`` alone during MBIST with
        ``tck`` stopped.

@@ -68,7 +68,8 @@ module ahb_regs (
     AHB_ERROR_FIRST  = 3'd1,
     AHB_ERROR_SECOND = 3'd2,
     AHB_CROSS_START  = 3'd3,
-    AHB_CROSS_WAIT   = 3'd4
+    AHB_CROSS_WAIT   = 3'd4,
+    AHB_RESUME       = 3'd5              // reset state, left at the first edge after the release
   } ahb_state_t;
 
   // hclk side
@@ -85,6 +86,13 @@ module ahb_regs (
   logic        accepting;
   logic        address_load;
   logic        deferred;             // transfer taken in reset, not yet served
+  logic        data_open;            // this slave owns the data phase on the bus
+  logic        raised;               // the open transfer's request has reached req
+  logic        performed;            // the last request ended with an acknowledge
+  logic        resume;
+  logic        resume_wait;
+  logic        resume_done;
+  logic        resume_error;
   logic [4:0]  access_index;
   logic        access_write;
   logic        access_bad;
@@ -181,7 +189,7 @@ module ahb_regs (
   // ADDRESS PHASE HOLD
   // Loaded whenever the slave is addressed, hready or not, so that it holds every transfer that
   // deferred takes. hready can follow hreadyout, which falls with hresetn at any time.
-  assign accepting = (ahb_state == AHB_IDLE) | (ahb_state == AHB_ERROR_SECOND);
+  assign accepting = (ahb_state == AHB_IDLE) | (ahb_state == AHB_ERROR_SECOND) | (ahb_state == AHB_RESUME);
   assign address_load = accepting & ~deferred & hsel & htrans[1];
 
   always_ff @(posedge hclk) begin
@@ -224,23 +232,68 @@ module ahb_regs (
     end
   end
 
+  // DATA PHASE ACROSS A RESET
+  // A master that is not reset by hresetn keeps an open data phase through it. These flops have no
+  // reset and follow the bus, so the slave answers that transfer after the release: data_open
+  // tracks ahb_hready as the interconnect does, raised and performed follow req, which resolves
+  // a racing reset edge by itself.
+  always_ff @(posedge hclk) begin
+    if (hready) begin
+      data_open <= transfer;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (req) begin
+      raised <= 1'b1;
+    end else if (hready) begin
+      raised <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (req) begin
+      performed <= ack_sync;
+    end
+  end
+
+  // At the first edge after the release, a data phase still open and not deferred was interrupted.
+  // Its request is waited for if it is still up, answered OKAY with its read data if the clk side
+  // acknowledged it, and otherwise answered ERROR, since the clk side never saw it.
+  assign resume = (ahb_state == AHB_RESUME) & data_open & ~deferred;
+  assign resume_wait = resume & raised & req;
+  assign resume_done = resume & raised & ~req & performed;
+  assign resume_error = resume & ~resume_wait & ~resume_done;
+
   // AHB STATE MACHINE
   assign raise = hrst_n & (ahb_state == AHB_CROSS_START) & clk_up_sync & ~req & ~ack_sync;
 
   always_ff @(posedge hclk) begin
     if (!hrst_n) begin
-      ahb_state <= AHB_IDLE;
+      ahb_state <= AHB_RESUME;
       slave_ready <= 1'b0;
       slave_error <= 1'b0;
       hrdata <= 32'd0;
     end else begin
       case (ahb_state)
         AHB_IDLE,
-        AHB_ERROR_SECOND: begin
+        AHB_ERROR_SECOND,
+        AHB_RESUME: begin
           ahb_state <= AHB_IDLE;
           slave_ready <= 1'b1;
           slave_error <= 1'b0;
-          if (start) begin
+          if (resume_wait) begin
+            ahb_state <= AHB_CROSS_WAIT;
+            slave_ready <= 1'b0;
+          end else if (resume_done) begin
+            if (!hold_write) begin
+              hrdata <= read_hold;
+            end
+          end else if (resume_error) begin
+            ahb_state <= AHB_ERROR_FIRST;
+            slave_ready <= 1'b0;
+            slave_error <= 1'b1;
+          end else if (start) begin
             if (start_bad || (start_clk && !clk_up_sync)) begin
               ahb_state <= AHB_ERROR_FIRST;
               slave_ready <= 1'b0;
@@ -272,7 +325,7 @@ module ahb_regs (
           if (ack_sync) begin
             ahb_state <= AHB_IDLE;
             slave_ready <= 1'b1;
-            if (!access_write) begin
+            if (!hold_write) begin
               hrdata <= read_hold;
             end
           end else if (clk_down) begin
@@ -288,9 +341,11 @@ module ahb_regs (
     end
   end
 
-  // hrst_n asserts at once with hresetn, so no data phase ends while the slave is in reset.
-  assign hreadyout = slave_ready & hrst_n;
-  assign hresp = slave_error & hrst_n;
+  // hrst_n asserts at once with hresetn, so no data phase ends while the slave is in reset, except
+  // that the second cycle of an ERROR, with both flops high, runs to its edge: AHB-Lite allows
+  // nothing between the two cycles.
+  assign hreadyout = slave_ready & (hrst_n | slave_error);
+  assign hresp = slave_error & (hrst_n | slave_ready);
 
   // REQUEST TO CLK
   // A request is given up only after clk_up has read low for 16 hclk cycles. A shorter low

@@ -973,6 +973,19 @@ module pfe_tb;
     end
   end
 
+  // AHB-Lite ERROR: a first cycle (hresp high, hreadyout low) is followed at once by the second
+  // (both high), and no second cycle comes without a first, also when hresetn falls between them.
+  logic ahb_error_first = 1'b0;
+
+  always @(posedge hclk) begin
+    if (ahb_error_first && (ahb_hresp !== 1'b1 || ahb_hreadyout !== 1'b1))
+      fail($sformatf("ERROR's first cycle followed by hresp=%b hreadyout=%b, expected its second cycle",
+                     ahb_hresp, ahb_hreadyout));
+    if (!ahb_error_first && ahb_hresp === 1'b1 && ahb_hreadyout === 1'b1)
+      fail("ERROR's second cycle without its first");
+    ahb_error_first = (ahb_hresp === 1'b1 && ahb_hreadyout === 1'b0);
+  end
+
   always @(posedge tck) begin
     if (x_check_enable && trst_n && $isunknown(tap_tdo))
       fail("tap_tdo unknown after reset");
@@ -2186,6 +2199,7 @@ module pfe_tb;
     int occupancy;
     train_regions(cap_region(0), 4, 8, cap_region(256));
     prefetch_behind_cap(0);
+
     reg_write(REG_BANK_CAP, 0);
     hold_fills = 1'b0;
     wait_quiet(64);
@@ -2491,6 +2505,12 @@ module pfe_tb;
 `endif
 
   // RESET OF CLK ALONE
+  task automatic wait_address_phase();
+    do
+      @(posedge hclk);
+    while (!(ahb_hsel && ahb_hready && ahb_htrans[1]));
+  endtask
+
   task automatic reset_outputs_check(input string when);
     if ({fab_req_ready, db_cmd_valid, mc_req_valid, mc_fill_ready} !== 4'b0000)
       fail($sformatf("fab_req_ready %b, db_cmd_valid %b, mc_req_valid %b and mc_fill_ready %b %s, expected all 0",
@@ -2629,6 +2649,46 @@ module pfe_tb;
       fail("fab_req_ready rose while the DISCARDs of the stale fills waited at the stalled command port");
     wait_quiet(64);
     reg_expect(REG_STALE_FILLS, '1, seen_stale, "STALE_FILLS after the reset with the command port stalled");
+
+    // a read of DEAD_THRESHOLD whose request rises just before rst_n falls, so that clk never
+    // performs it: its ERROR comes once CLK_UP has read 0 for 16 hclk cycles, hresetn falls in
+    // that ERROR's first cycle, and the two-cycle ERROR then comes after the release
+    begin
+      realtime hresetn_rose;
+      realtime finished;
+      hresetn_rose = 0;
+      wait_cycles(8);
+      u_ahb.follow_reset = 1'b0;
+      fork
+        begin
+          u_ahb.transfer(1'b0, REG_DEAD_THRESHOLD, '0, 3'd2, rdata, error, timed_out);
+          finished = $realtime;
+        end
+        begin
+          wait_address_phase();
+          @(posedge hclk);
+          reset_after_edge(0.1, 4'b0000);
+          do begin
+            @(posedge hclk);
+            #0.1;
+          end while (!(ahb_hresp === 1'b1 && ahb_hreadyout === 1'b0));
+          #0.2;
+          hresetn = 1'b0;
+          repeat (3) @(negedge hclk);
+          hresetn = 1'b1;
+          hresetn_rose = $realtime;
+        end
+      join
+      u_ahb.follow_reset = 1'b1;
+      if (timed_out || !error)
+        fail("a read raised as rst_n fell, its ERROR cut by hresetn, did not end in ERROR");
+      else if (finished < hresetn_rose)
+        fail("a read raised as rst_n fell, its ERROR cut by hresetn, ended before the release of hresetn");
+      @(negedge clk);
+      rst_n = 1'b1;
+      wait_ready(4000);
+      check_reset_values();
+    end
     final_checks();
   endtask
 
@@ -2716,6 +2776,105 @@ module pfe_tb;
     reg_write(REG_ISSUE_INTERVAL, 32'h8);
   endtask
 
+  // hresetn falls alone while the data phase of a register transfer is open. The bench's master is
+  // not reset and keeps the data phase open, and the interconnect keeps routing the slave's
+  // hreadyout to ahb_hready. The slave has left any earlier reset, and T is the edge that takes
+  // the address phase. hresetn falls fall_ns after edge T + fall_edge and rises at the
+  // low_cycles-th falling edge of hclk after that.
+  task automatic open_transfer(input int fall_edge, input real fall_ns, input int low_cycles, input logic write,
+                               input logic [31:0] addr, input logic [31:0] wdata, input logic [2:0] size,
+                               output logic [31:0] rdata, output logic error, output realtime fell,
+                               output realtime rose, output realtime finished);
+    logic timed_out;
+    repeat (4) @(posedge hclk);
+    u_ahb.follow_reset = 1'b0;
+    fork
+      begin
+        u_ahb.transfer(write, addr, wdata, size, rdata, error, timed_out);
+        finished = $realtime;
+      end
+      begin
+        wait_address_phase();
+        repeat (fall_edge) @(posedge hclk);
+        #(fall_ns);
+        hresetn = 1'b0;
+        fell = $realtime;
+        repeat (low_cycles) @(negedge hclk);
+        hresetn = 1'b1;
+        rose = $realtime;
+      end
+    join
+    u_ahb.follow_reset = 1'b1;
+    if (timed_out)
+      fail($sformatf("AHB transfer of %h with hresetn falling %0.2f ns after T+%0d never ended", addr, fall_ns, fall_edge));
+  endtask
+
+  task automatic open_transfer_checks();
+    logic [31:0] rdata;
+    logic [31:0] value;
+    logic error;
+    realtime fell;
+    realtime rose;
+    realtime finished;
+    int read_okay = 0;
+    int write_okay = 0;
+    reg_write(REG_DEAD_THRESHOLD, 32'hB);
+    reg_write(REG_CTRL, 32'h3);
+
+    // a read in its crossing, hresetn falling from T to T + 8, some for one cycle only, so that the
+    // request is still up at the release
+    for (int k = 0; k < 16; k++) begin
+      open_transfer(k / 2, k[0] ? 2.2 : 0.3, (k % 4 == 2) ? 1 : 2 + (k * 3) % 10, 1'b0, REG_DEAD_THRESHOLD, '0, 3'd2,
+                    rdata, error, fell, rose, finished);
+      if (!error && rdata !== 32'hB)
+        fail($sformatf("a read of DEAD_THRESHOLD open at an hresetn %0.1f ns after T+%0d ended OKAY with %h, expected 0000000b or ERROR",
+                       k[0] ? 2.2 : 0.3, k / 2, rdata));
+      if (!error)
+        read_okay++;
+    end
+    reg_expect(REG_DEAD_THRESHOLD, 32'hF, 32'hB, "DEAD_THRESHOLD after reads open at hresetn");
+
+    // a write in its crossing: OKAY only if performed, ERROR only if not
+    for (int k = 0; k < 16; k++) begin
+      reg_write(REG_ISSUE_INTERVAL, 32'h7);
+      interval_target = 3;
+      interval_floor = 3;
+      interval_change_cycle = cycle + 100000;
+      open_transfer(k / 2, k[0] ? 2.2 : 0.3, (k % 4 == 2) ? 1 : 2 + (k * 7) % 10, 1'b1, REG_ISSUE_INTERVAL, 32'h3, 3'd2,
+                    rdata, error, fell, rose, finished);
+      reg_read(REG_ISSUE_INTERVAL, value);
+      interval_target = int'(value[3:0]);
+      interval_change_cycle = cycle;
+      if (value[3:0] !== (error ? 4'h7 : 4'h3))
+        fail($sformatf("a write of 3 to ISSUE_INTERVAL (holding 7) open at an hresetn %0.1f ns after T+%0d ended %s and it reads %h",
+                       k[0] ? 2.2 : 0.3, k / 2, error ? "ERROR" : "OKAY", value));
+      if (!error)
+        write_okay++;
+    end
+    $display("note: transfers open at hresetn: %0d of 16 reads and %0d of 16 writes ended OKAY", read_okay, write_okay);
+    reg_write(REG_ISSUE_INTERVAL, 32'h8);
+
+    // a refused size with hresetn falling before the ERROR's first cycle is seen: the ERROR comes
+    // after the release; falling after its first cycle: the second cycle follows at T + 2
+    for (int k = 0; k < 8; k++) begin
+      int fall_edge;
+      fall_edge = k / 4;
+      open_transfer(fall_edge, 0.3 + 0.6 * (k % 4), 2 + (k * 3) % 10, k[0], REG_CTRL, '0, 3'd1,
+                    rdata, error, fell, rose, finished);
+      if (!error)
+        fail($sformatf("a halfword %s of CTRL open at an hresetn after T+%0d ended OKAY, expected ERROR",
+                       k[0] ? "write" : "read", fall_edge));
+      else if (fall_edge == 0 && finished < rose)
+        fail($sformatf("a halfword %s of CTRL with hresetn falling before the ERROR's first cycle ended before the release",
+                       k[0] ? "write" : "read"));
+      else if (fall_edge == 1 && finished > fell + 2.5)
+        fail($sformatf("a halfword %s of CTRL with hresetn falling after the ERROR's first cycle ended %0.2f ns after the fall, expected its second cycle at T+2",
+                       k[0] ? "write" : "read", finished - fell));
+    end
+    reg_expect(REG_CTRL, 32'h3, 32'h3, "CTRL after halfword accesses open at hresetn");
+    reg_write(REG_DEAD_THRESHOLD, 32'h8);
+  endtask
+
   task automatic test_reset_hclk();
     logic [31:0] rdata;
     logic [31:0] expected [4];
@@ -2734,6 +2893,7 @@ module pfe_tb;
     expected[2] = 32'h2;
     expected[3] = 32'h8;
     reset_transfer_checks();
+    open_transfer_checks();
     random_traffic(4000, 64, 'h8000, 64, 30);
 
     for (int round = 0; round < 16; round++) begin

@@ -28,9 +28,10 @@ threads, record `runs/2026-12-23-tenth-pass.rst`). Release 1.0 is commit
 ECO-ready base: spare cells for a metal-only fix, the scan stitch capping
 scan-enable fanout, the MBIST fail path under test, tests for the two
 mutants that survived F10's draw, and the RTL mends of five reset and issue
-defects of release 1.1 (design review, section Reset and issue defects of
-release 1.1). The RTL and the flow from the spare stage on differ from
-c77a1e5, and no release pass has run on the head yet. The tree stage now
+defects of release 1.1 and of a sixth, a register transfer whose data phase
+is open when `hresetn` falls alone (design review, section Reset and issue
+defects of release 1.1). The RTL and the flow from the spare stage on differ
+from c77a1e5, and no release pass has run on the head's RTL yet. The tree stage now
 hangs the spare flops on leaf nets after the tree, which took sign-off's
 power reading of the route stage to 57.83 mW (trial H4, goal 58.0), and
 splits leaf nets whose registers lie on two sides of a macro: on H4's
