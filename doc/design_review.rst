@@ -1006,6 +1006,22 @@ mutant 18 by the fault runs of macro 13 and mutant 112 by
 ``test=prediction``. Sign-off counts an extra bench for coverage and
 mutants but not at a release, where the main bench alone catches 29 of 30.
 
+The draw moved again with the RTL mends of the reset and issue defects, and
+it leaves two survivors in the whole-design draw (27 of 30 caught, 20 of 20
+in control logic):
+
+- mutant 25, ``chosen_found`` of ``bank_buffers`` stuck at 1, lets the
+  bank choice pass with no bank eligible, so an entry of the bank that the
+  rotation points at is issued over its cap. No run had that bank at its
+  cap with entries waiting while no other bank was eligible. In
+  ``test=mbist`` the first of two capped banks now gets its prefetch fill
+  back alone, so it issues once and the rotation points at the second,
+  capped bank. Exactly one prefetch read must follow, and with the mutant
+  applied by hand a second one breaks the cap.
+- mutant 29, bit 2 of ``victim_onehot`` stuck at 1 where ``region_train``
+  forms ``alloc_mask``, loads slot 2 of the active set with every new
+  region as well, so the set holds one region fewer. No run yet shows it.
+
 Spare cells
 ~~~~~~~~~~~
 

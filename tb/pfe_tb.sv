@@ -2200,6 +2200,29 @@ module pfe_tb;
     train_regions(cap_region(0), 4, 8, cap_region(256));
     prefetch_behind_cap(0);
 
+    // Only the first bank's prefetch fill comes back, so that bank issues once more and the rotation
+    // then points at the second bank, which is at its cap with entries waiting.
+    begin
+      logic [29:0] first_line;
+      longint prefetch_before;
+      int tag;
+      first_line = cap_region(0);
+      tag = -1;
+      for (int u = 0; u < 16; u++)
+        if (read_busy[u] && read_prefetch[u] && read_line[u][8:5] == first_line[8:5])
+          tag = u;
+      if (tag < 0) begin
+        fail("no prefetch read outstanding in the first region's DRAM bank at BANK_CAP 1");
+      end else begin
+        prefetch_before = mc_prefetch_total;
+        fill_pass_tag = tag;
+        wait_cycles(100);
+        fill_pass_tag = -1;
+        if (mc_prefetch_total != prefetch_before + 1)
+          fail($sformatf("%0d prefetch reads followed the one fill let through at BANK_CAP 1, expected 1",
+                         mc_prefetch_total - prefetch_before));
+      end
+    end
     reg_write(REG_BANK_CAP, 0);
     hold_fills = 1'b0;
     wait_quiet(64);
