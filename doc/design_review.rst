@@ -1020,7 +1020,14 @@ in control logic):
   applied by hand a second one breaks the cap.
 - mutant 29, bit 2 of ``victim_onehot`` stuck at 1 where ``region_train``
   forms ``alloc_mask``, loads slot 2 of the active set with every new
-  region as well, so the set holds one region fewer. No run yet shows it.
+  region as well, so a region held there is overwritten by the next
+  allocation without a write-back. Regions trained one after another never
+  showed it, since the set then acts as seven slots and a copy. In
+  ``test=prediction`` twelve regions now each miss on lines 6 and 9 with a
+  miss in a fresh region between them, which the true active set survives
+  from any state of its used bits, and a later miss on line 20 of each must
+  send exactly those two lines (24 reads). With the mutant applied by hand
+  the run sees 20 and fails, and on seeds 2 to 9 it sees 18 to 22.
 
 Spare cells
 ~~~~~~~~~~~

@@ -3338,6 +3338,42 @@ module pfe_tb;
     end
   endtask
 
+  // Each region misses on lines 6 and 9 with a miss in a fresh region between them, so line 9 finds
+  // it only if its active slot kept it through that allocation. The fills fail, and forty fillers
+  // then push the regions into the table (sets 448 to 511), where a miss on line 20 sends both lines.
+  localparam int SLOT_REGIONS = 12;
+
+  task automatic slot_keep_check();
+    int reads;
+    int total;
+    error_line_low = confidence_region(448);
+    error_line_high = confidence_region(448 + 2 * SLOT_REGIONS) - 30'd1;
+    for (int r = 0; r < SLOT_REGIONS; r++) begin
+      send(confidence_region(448 + r) + 30'd6, 1'b0);
+      send(confidence_region(448 + SLOT_REGIONS + r) + 30'd12, 1'b0);
+      send(confidence_region(448 + r) + 30'd9, 1'b0);
+      wait_quiet(8);
+    end
+    error_line_low = 30'h3FFF_FFFF;
+    error_line_high = 30'h0;
+    for (int r = 0; r < 40; r++) begin
+      send(confidence_region(472 + r), 1'b0);
+      send(confidence_region(472 + r) + 30'd1, 1'b0);
+    end
+    wait_quiet(32);
+
+    total = 0;
+    for (int r = 0; r < SLOT_REGIONS; r++) begin
+      prefetch_reads_after(confidence_region(448 + r) + 30'd20, 8'h27, reads);
+      total += reads;
+      if (reads != 2)
+        fail($sformatf("a region trained on lines 6 and 9 around a miss in another region (region %0d) sent %0d prefetch reads, expected 2",
+                       448 + r, reads));
+    end
+    $display("note: %0d regions trained around a miss in another region sent %0d prefetch reads, %0d expected",
+             SLOT_REGIONS, total, 2 * SLOT_REGIONS);
+  endtask
+
   task automatic test_prediction();
     power_on();
 
@@ -3357,6 +3393,7 @@ module pfe_tb;
     for (int r = 0; r < 16; r++)
       slot_saturation_check(confidence_region(17 + r), 8'h0C);
     single_line_check();
+    slot_keep_check();
     reg_write(REG_ISSUE_INTERVAL, 8);
     final_checks();
   endtask
