@@ -16,6 +16,8 @@ stages of the sixth pass, the release 1.1 candidate. The E rows are trials
 of the ECO and sign-off alone, on F8's databases up to the route stage, and
 the F10 rows the stages of the tenth pass, the release run of 1.1. The G rows are trials of the release 1.2 flow with spare cells, and the H rows
 trials of the spare flops' power, of the mended RTL and of the tree stage.
+The F11 rows are the stages of the eleventh pass, on RTL that a later
+commit mends, so it is a trial of the release 1.2 flow and no release.
 
 .. list-table::
    :header-rows: 1
@@ -581,3 +583,36 @@ trials of the spare flops' power, of the mended RTL and of the tree stage.
      - 73,561
      - 10,830.0
      - `trials H4 and H5 <2026-12-24-clock-trials.rst>`_
+   * - F11 tree
+     - 9706646
+     - fresh clone with an empty build folder and the locked limits, to the tree
+     - +6.9
+     - 0
+     - +14.3 (SS), -0.1 (FF)
+     - n/a
+     - n/a
+     - 73,499
+     - 10,815.8
+     - `eleventh pass <2026-12-24-eleventh-pass.rst>`_
+   * - F11 global route
+     - 9706646
+     - global route and its repair
+     - +12.4
+     - 0
+     - +1.2 (SS), -22.3 (FF)
+     - 0
+     - n/a
+     - 73,561
+     - 10,830.0
+     - `eleventh pass <2026-12-24-eleventh-pass.rst>`_
+   * - F11 ECO, first round
+     - 9706646
+     - route, skew trim, repair and route, no router stop; routed clk skew 57.2 ps at SS
+     - +23.0 (flow's extraction of its route)
+     - 0
+     - +10.3 (SS), -5.8 (FF)
+     - 0
+     - 0 router violations
+     - 74,179
+     - 10,878.4
+     - `eleventh pass <2026-12-24-eleventh-pass.rst>`_

@@ -36,7 +36,12 @@ hangs the spare flops on leaf nets after the tree, which took sign-off's
 power reading of the route stage to 57.83 mW (trial H4, goal 58.0), and
 splits leaf nets whose registers lie on two sides of a macro: on H4's
 placement the routed `clk` spread at SS before the ECO fell from 96.8 to
-60.6 ps (trial H5). Trials are recorded in
+60.6 ps (trial H5). Run F11, a full pass of commit 9706646 (the RTL before
+the sixth mend), reached the first ECO round with the routed `clk` at 325.2
+ps mean and 57.2 ps skew at SS, setup +23.0 ps and 4,689 hold buffers, but
+sign-off's power check read 58.063 mW there, over the 58.0 mW goal, so the
+flow still needs a power saving before a release pass
+(`runs/2026-12-24-eleventh-pass.rst`). Trials are recorded in
 `runs/2026-12-23-spare-trials.rst`, `runs/2026-12-24-trials.rst` and
 `runs/2026-12-24-clock-trials.rst`.
 Every figure in the table below is still release 1.1's.
