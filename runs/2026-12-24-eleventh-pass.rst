@@ -121,6 +121,14 @@ take the 0.17 mW of margin that the route stage left, and more. The second
 round adds little (one trim buffer), so a pass with this flow is expected to
 fail the power goal.
 
+To size one remedy, the same check read a further copy with the clock pins
+of the 152 spare flops disconnected: 58.023 mW. Leaving the spare flops
+unclocked would save only 0.04 mW, so it is not the remedy. The increase
+lies in the ECO's hold buffers (0.18 mW) and in the clock buffers of the
+split and the trim (0.11 mW). A power recovery on the logic with setup
+slack (5.53 mW in other logic) and a hold repair that needs fewer buffers at
+FF are the candidates; neither was tried here.
+
 What was not run
 ----------------
 
