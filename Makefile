@@ -26,7 +26,7 @@ bench:
 .PHONY: power-breakdown
 power-breakdown:
 	@mkdir -p $(PFE_LOGS) $(PFE_BUILD)/reports
-	PFE_GROUPS_DB=$(PFE_BUILD)/6_final.odb PFE_GROUPS_OUT=$(PFE_BUILD)/reports/clock_groups.tsv \
+	PFE_GROUPS_DB=$(PFE_BUILD)/6_vt.odb PFE_GROUPS_OUT=$(PFE_BUILD)/reports/clock_groups.tsv \
 	  $(OPENROAD) -log $(PFE_LOGS)/clock_groups.log scripts/clock_groups.tcl > /dev/null \
 	  || { tail -20 $(PFE_LOGS)/clock_groups.log; exit 1; }
 	$(PYTHON) scripts/power_breakdown.py --power $(PFE_SIGNOFF_OUT)/power/instances.tsv \

@@ -580,7 +580,9 @@ The SoC never edits the spares itself.
 The TAP and MBIST register map that goes with these views is given in the
 interface document (section Test access port). The kit's own files (the
 cells' LEF, Liberty and GDS, and the fakeram LEF and Liberty) are not part of
-the hand-off and are taken from the installed ASAP7 platform.
+the hand-off and are taken from the installed ASAP7 platform. The netlist
+uses all three of the kit's flavors, LVT, SLVT and RVT (the Vt recovery's
+cells), so the SoC reads the cells of all three.
 
 Release 1.1
 -----------

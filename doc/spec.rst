@@ -1902,6 +1902,27 @@ runs record), before any slew repair or route; on run F12's repaired and
 routed first round the check read 58.083 mW, so the saving does not carry
 over at that size, and the power goal is still missed there.
 
+After the second round, a Vt recovery stage gives LVT cells with setup
+slack to spare their RVT twins, which have the same outline and pins, so no
+cell moves and no wire changes. In the workload window an RVT cell switches
+with a little less internal energy than its LVT twin and leaks less; it is
+also slower. The stage reads the extraction of the last route with every
+case analysis lifted, so func, capture and bist paths and the scan paths
+are timed together. A cell is a candidate if every pin has more than 45 ps
+of setup slack at SS. The clock network keeps its cells, and so do the
+exclusive-or cells and the half adder, whose timing groups differ between
+the kit's SS and FF views of RVT. Every candidate is swapped, and a swapped
+cell goes back to LVT if any of its pins falls under 30 ps of setup, if a
+register's data input falls under 4 ps of hold at SS or FF, or if a pin it
+drives is over 80% of the 320 ps slew limit. Every endpoint under a margin
+afterwards must have been under it before and be no worse (0.5 ps allowed
+for the lighter clock pins of the swapped registers), and no pin may be
+over a slew or capacitance limit that was not, or the stage fails. Hold in
+shift mode, where clk and hclk cross without the false paths of the func
+constraints, and hold at TT are left to sign-off. On run F12's first round
+(trial Q5 in the runs record), 46,134 cells went to RVT and sign-off's
+power check went from 58.083 to 57.648 mW.
+
 The tree builder hangs a few registers on nets that also drive clock
 buffers, whose wires span tens of um. After the tree such a register moves
 to the nearest leaf net of the same gate, if its driver is within 15 um,

@@ -12,13 +12,14 @@ PFE_SIGNOFF_OUT    ?= build/signoff/pfe
 
 export PFE_BACKEND_THREADS PFE_SRAM_OFFSET_PS PFE_ECO_REPAIR PFE_ROUTE_END_ITER
 
-.PHONY: cts grt route eco final handoff own-checks own-sims own-metrics backend bumps signoff
+.PHONY: cts grt route eco vt final handoff own-checks own-sims own-metrics backend bumps signoff
 
 cts: $(PFE_BUILD)/4_cts.odb
 grt: $(PFE_BUILD)/5_grt.odb
 route: $(PFE_BUILD)/5_route.odb
 eco: $(PFE_BUILD)/6_final.odb
-final: $(PFE_BUILD)/6_final.odb $(PFE_BUILD)/6_final.gds
+vt: $(PFE_BUILD)/6_vt.odb
+final: $(PFE_BUILD)/6_vt.odb $(PFE_BUILD)/6_final.gds
 handoff: $(PFE_HANDOFF)/stamp
 backend: final handoff own-checks
 
@@ -78,8 +79,21 @@ $(PFE_BUILD)/6_eco.odb: $(PFE_BUILD)/stamps/eco
 $(PFE_BUILD)/6_final.odb: $(PFE_BUILD)/stamps/eco2
 	$(call pfe_eco_round,2,2)
 
+# VT RECOVERY
+# LVT cells with setup slack to spare take their RVT twins on the last ECO round's route, with no
+# cell moved and no wire changed (see vt_swap.tcl). Its database is the one signed off.
+$(PFE_BUILD)/stamps/vt: $(PFE_BUILD)/6_final.odb pfe-force
+	$(call pfe_stamp,$(filter-out pfe-force,$^) $(PFE_FLOW)/settings.tcl $(PFE_FLOW)/corners.tcl $(PFE_FLOW)/rvt.tcl $(PFE_FLOW)/vt_swap.tcl $(PFE_SDC),PFE_ROUTE_THREADS PFE_VT_ROUNDS)
+
+$(PFE_BUILD)/6_vt.odb: $(PFE_BUILD)/stamps/vt
+	PFE_VT_STEP=extract $(OPENROAD) -log $(PFE_LOGS)/6_vt_extract.log $(PFE_FLOW)/vt_swap.tcl > /dev/null \
+	  || { tail -40 $(PFE_LOGS)/6_vt_extract.log; exit 1; }
+	PFE_VT_STEP=swap PFE_BACKEND_THREADS=$(PFE_ROUTE_THREADS) $(OPENROAD) -log $(PFE_LOGS)/6_vt.log $(PFE_FLOW)/vt_swap.tcl \
+	  > /dev/null || { tail -40 $(PFE_LOGS)/6_vt.log; exit 1; }
+	@cat $(PFE_BUILD)/reports/vt_figures.txt
+
 # GDS AND HAND-OFF VIEWS
-$(PFE_BUILD)/6_final.gds: $(PFE_BUILD)/6_final.odb $(PFE_FLOW)/finish.tcl
+$(PFE_BUILD)/6_final.gds: $(PFE_BUILD)/6_vt.odb $(PFE_FLOW)/finish.tcl
 	@mkdir -p $(PFE_LOGS)
 	PFE_VIEW=layout $(OPENROAD) -log $(PFE_LOGS)/6_layout.log $(PFE_FLOW)/finish.tcl > /dev/null || { tail -20 $(PFE_LOGS)/6_layout.log; exit 1; }
 	$(PYTHON_EXE) scripts/clock_picture.py --shapes $(PFE_BUILD)/reports/clock_tree_shapes.txt --out $(PFE_BUILD)/clock_tree.png

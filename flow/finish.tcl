@@ -4,7 +4,8 @@ set handoff $build/handoff
 file mkdir $handoff
 set view $::env(PFE_VIEW)
 
-read_db $build/6_final.odb
+# The signed-off database is the Vt recovery's, which follows the last ECO round.
+read_db $build/6_vt.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -32,13 +33,14 @@ if {$view eq "layout"} {
 
   # The platform's KLayout technology with every LEF the database was built from. The paths are
   # absolute because KLayout resolves relative ones from the DEF's folder.
-  set lefs [list $tech_lef {*}$cell_lefs $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef {*}$macro_lefs]
+  set lefs [list $tech_lef {*}$cell_lefs $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+              $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef {*}$macro_lefs]
   set technology [read_text $platform/KLayout/asap7.lyt]
   set technology [regsub {<lef-files>.*</lef-files>} $technology [join [lmap lef $lefs {string cat <lef-files> [file normalize $lef] </lef-files>}] ""]]
   write_text $build/klayout.lyt $technology\n
 
   # The fakeram macros have no layout in the kit, so their cells stay empty in the GDS.
-  set cell_gds [list $platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_SL_220121a.gds]
+  set cell_gds [lmap flavor {L SL R} {string cat $platform/gds/asap7sc7p5t_28_ ${flavor} _220121a.gds}]
   set ::env(GDS_ALLOW_EMPTY) {fakeram.*}
   if {[catch {exec klayout -zz -rd design_name=$top -rd in_def=$build/6_final.def -rd in_files=[join $cell_gds " "] \
                 -rd seal_file= -rd out_file=$build/6_final.gds -rd tech_file=$build/klayout.lyt -rd layer_map= \
@@ -388,7 +390,7 @@ if {$view eq "corner"} {
   set corner $::env(PFE_VIEW_CORNER)
   set stem [dict get {slow SS typical TT fast FF} $corner]
   source $platform/liberty_suppressions.tcl
-  foreach vt {LVT SLVT} {
+  foreach vt {LVT SLVT RVT} {
     foreach group [list AO_${vt}_${stem}_nldm_211120.lib.gz INVBUF_${vt}_${stem}_nldm_220122.lib.gz \
                      OA_${vt}_${stem}_nldm_211120.lib.gz SIMPLE_${vt}_${stem}_nldm_211120.lib.gz \
                      SEQ_${vt}_${stem}_nldm_220123.lib] {

@@ -11,11 +11,12 @@ metal-base:
 	$(MAKE) final PFE_BUILD=$(PFE_METAL_BASE_BUILD)
 
 # METAL-ONLY CHANGE
-# The stage writes build/pfe/6_final.odb from the base and the change file. The timing ECO's rules
-# for that file are bypassed on purpose: its stamps would rebuild the database from the route.
+# The stage writes build/pfe/6_vt.odb from the base and the change file. The rules of the timing
+# ECO and the Vt recovery are bypassed on purpose: their stamps would rebuild the database from the
+# route.
 metal-eco: metal-base $(PFE_METAL_CHANGE)
 	@mkdir -p $(PFE_LOGS) $(PFE_BUILD)/reports
-	PFE_METAL_BASE=$(PFE_METAL_BASE_BUILD)/6_final.odb PFE_METAL_CHANGE=$(PFE_METAL_CHANGE) \
+	PFE_METAL_BASE=$(PFE_METAL_BASE_BUILD)/6_vt.odb PFE_METAL_CHANGE=$(PFE_METAL_CHANGE) \
 	  PFE_BACKEND_THREADS=$(PFE_ROUTE_THREADS) $(OPENROAD) -log $(PFE_LOGS)/7_metal_eco.log $(PFE_FLOW)/metal_eco.tcl \
 	  > /dev/null || { tail -40 $(PFE_LOGS)/7_metal_eco.log; exit 1; }
 	@cat $(PFE_BUILD)/reports/metal_eco_figures.txt

@@ -1,9 +1,11 @@
 source $::env(PFE_FLOW)/corners.tcl
+source $::env(PFE_FLOW)/rvt.tcl
 
 # BASE
 # The routed database of the frozen release. Every cell stays where it is, fill included, so the
 # change is carried by the wiring alone.
 read_db $::env(PFE_METAL_BASE)
+pfe_read_rvt_lef
 if {[[ord::get_db] findLib [file rootname [file tail $slvt_lef]]] eq "NULL"} {
   read_lef -library $slvt_lef
 }
@@ -173,7 +175,7 @@ dict for {name print} $wires {
 }
 close $handle
 lappend figures metal_eco_untouched_nets_rewired $rewired
-pfe_write_db 6_final.odb
+pfe_write_db 6_vt.odb
 
 # TIMING
 # The database is written first: extraction drops the router's patches from it in memory.

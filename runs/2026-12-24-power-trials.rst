@@ -1,5 +1,5 @@
-Power trials Q1 to Q3: power recovery in the first ECO round
-============================================================
+Power trials Q1 to Q3 and Q5: power recovery in the first ECO round, Vt recovery
+===================================================================================
 
 Run F11's first ECO round read 58.063 mW in sign-off's power check, over
 the goal of at most 58.0 mW (see the `eleventh pass
@@ -183,3 +183,71 @@ On run F12's first round, with the recovery in the flow, sign-off's power
 check read 58.083 mW, still over the goal (`twelfth pass
 <2026-12-25-twelfth-pass.rst>`_): Q1's saving did not carry over at its
 size.
+
+Trial Q5: Vt recovery on F12's first round
+------------------------------------------
+
+The stage ``flow/vt_swap.tcl`` (its swap step) ran on F12's first-round
+database (``6_eco.odb``) and that round's own extraction (``6_eco.spef``),
+in a session of its own at 4 threads, 270 s. In that session the variable
+of the output's name was overwritten by a loop, so the database was written
+under a pin's name and renamed by hand; the loop variable is renamed in the
+committed script, and the swap itself is the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - candidates (LVT, every pin over 45 ps of setup at SS)
+     - 64,625
+     -
+   * - back to LVT: setup under 30 ps, register input under 4 ps of hold, slew over 80% of 320 ps
+     -
+     - 18,294, 73, 124
+   * - cells in RVT
+     - 0
+     - 46,134, after 3 rounds
+   * - setup WNS at SS, every case analysis lifted
+     - -369.0 ps
+     - -367.8 ps
+   * - hold WNS at SS and FF, every case analysis lifted
+     - -30.7, -22.6 ps
+     - -23.1, -14.9 ps
+   * - pins over the slew limit, capacitance violations
+     - 3, 0
+     - 3, 0
+   * - sign-off's power check (``--only power``, 4 threads), renamed copy
+     - 58.083 mW
+     - 57.648 mW
+
+With every case analysis lifted, paths that no mode has (through the test
+and MBIST selects at the func clock) read -369 ps; their cells have no
+slack over the threshold and stay LVT. The round's database still had its
+setup and hold misses, which the second round repairs; the worst hold
+endpoints' slack grew because the paths into them are slower. By the
+groups of sign-off's report the saving is 0.241 mW in logic, 0.153 mW in
+registers and clock gates (the gates keep LVT, so this is the registers),
+0.019 mW in the clock buffers, whose register loads are 3% lighter in RVT,
+and 0.015 mW in hold buffers; 0.054 mW of the whole is leakage.
+
+An upper bound, with every LVT cell outside the clock network in RVT and no
+timing read, was 57.39 mW on the same database.
+
+The stage's own checks, on the same database: with ``PFE_VT_ROUNDS=0``
+(every candidate kept in RVT) the stage failed, first on its slew and
+capacitance check and, once the endpoint check was written, on 3,425
+endpoints under their margin that had not been (the worst, setup at
+``u_train_table.ram_ce_q[1]_reg/D``, -122.0 ps). With the rounds, the
+endpoint check first failed on 21 endpoints that were under the hold margin
+before the swap and lost 0.1 to 0.4 ps after it, at scan inputs whose
+registers kept LVT: the swapped registers' clock pins load their leaf nets
+3% less, which moves those leaves' clock arrivals. The check now allows
+0.5 ps of such loss, and passed: endpoints under the margin went from 24 to
+22 for setup, from 111 to 22 for hold at SS and from 318 to 91 at FF.
+
+Not run: timing in func, capture, bist and shift mode one at a time, hold
+at TT, sign-off's DRC on the mixed implant layers, and the other sign-off
+checks. The stage follows the second round in the flow, so its result on
+F12 is read on that round's route.

@@ -18,8 +18,9 @@ the F10 rows the stages of the tenth pass, the release run of 1.1. The G rows ar
 trials of the spare flops' power, of the mended RTL and of the tree stage.
 The F11 rows are the stages of the eleventh pass, on RTL that a later
 commit mends, so it is a trial of the release 1.2 flow and no release. The
-Q rows are trials of the ECO's power recovery on F11's databases, and of
-the ECO's first round on F12's route. The F12 rows are the stages of the
+Q rows are trials of the ECO's power recovery on F11's databases, of
+the ECO's first round on F12's route, and of the Vt recovery on F12's
+first round. The F12 rows are the stages of the
 twelfth pass, the release 1.2 pass of the head's RTL.
 
 .. list-table::
@@ -696,3 +697,14 @@ twelfth pass, the release 1.2 pass of the head's RTL.
      - 74,739
      - 10,890.9
      - `twelfth pass <2026-12-25-twelfth-pass.rst>`_
+   * - Q5
+     - F12's first-round database; Vt recovery stage in a session of its own
+     - 46,134 LVT cells to RVT in place, no cell moved; sign-off's power check 58.083 to 57.648 mW
+     - -367.8 with every case analysis lifted (-369.0 before)
+     -
+     - -23.1 (SS), -14.9 (FF), case analysis lifted
+     - n/a
+     - n/a
+     - 74,739
+     - 10,890.9
+     - `power trials <2026-12-24-power-trials.rst>`_

@@ -112,14 +112,14 @@ def text_faults(path):
 
 
 # LIBERTY
-# The slow corner's LVT and SLVT cells and the macros, as the kit installs them.
+# The slow corner's LVT, SLVT and RVT cells and the macros, as the kit installs them.
 lib_dir = Path(args.lib_dir)
 cells = sorted(path for path in lib_dir.glob("asap7sc7p5t_*_SS_nldm_*")
-               if re.match(r"asap7sc7p5t_[A-Z]+_(LVT|SLVT)_SS_nldm_\d+\.lib(\.gz)?$", path.name))
+               if re.match(r"asap7sc7p5t_[A-Z]+_(LVT|SLVT|RVT)_SS_nldm_\d+\.lib(\.gz)?$", path.name))
 libraries = cells + [lib_dir / f"{macro}.lib" for macro in args.macros]
 missing = [str(path) for path in libraries if not path.exists()]
-if len(cells) != 10 or missing:
-    raise SystemExit(f"check: FAIL the kit's Liberty: {len(cells)} cell libraries of 10, missing {missing}")
+if len(cells) != 15 or missing:
+    raise SystemExit(f"check: FAIL the kit's Liberty: {len(cells)} cell libraries of 15, missing {missing}")
 netlist = Path(args.netlist)
 if not netlist.exists():
     raise SystemExit(f"check: FAIL no netlist {netlist}")

@@ -7,7 +7,7 @@ PLATFORM = Path(os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
 LIB_DIR = PLATFORM / "lib" / "NLDM"
 GROUPS = ["AO_{vt}_TT_nldm_211120.lib.gz", "INVBUF_{vt}_TT_nldm_220122.lib.gz", "OA_{vt}_TT_nldm_211120.lib.gz",
           "SIMPLE_{vt}_TT_nldm_211120.lib.gz", "SEQ_{vt}_TT_nldm_220123.lib"]
-FLAVOURS = {"L": "LVT", "SL": "SLVT"}
+FLAVOURS = {"L": "LVT", "SL": "SLVT", "R": "RVT"}
 
 # Liberty describes the clock gate by a state table, which Yosys cannot turn into a model. The
 # latch is written with a blocking assignment, so that the gated clock rises in the same step as

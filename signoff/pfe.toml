@@ -4,7 +4,7 @@ patience = 4
 
 [files]
 synth = "build/pfe/1_synth.v"
-odb = "build/pfe/6_final.odb"
+odb = "build/pfe/6_vt.odb"
 gds = "build/pfe/6_final.gds"
 
 # MODES

@@ -7,6 +7,6 @@ include = ["signoff/pfe.toml"]
 # and the outline stay, and so does the clock tree, since the spare flops are on clk already. The
 # router may use every signal layer up to M7, and V7 to M9 carry the supply mesh alone.
 [frozen]
-start = "build/pfe_base/6_final.odb"
+start = "build/pfe_base/6_vt.odb"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["V7", "M8", "V8", "M9"]

@@ -153,7 +153,7 @@ is installed (`$FLOW_HOME/platforms/asap7`).
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, mutants and coverage checks, the flow through global placement, the spare cells and the scan stitch, sign-off's early checks on that database, the floorplan and scan check, and the tests of the power breakdown and the spare-cell check on bad inputs |
 | `make flow` | synthesis, floorplan, power grid, timing-driven placement, spare cells, scan stitch, detailed placement, timing report, floorplan check and spare-cell reach, in `build/pfe/` |
-| `make cts`, `make grt`, `make route`, `make eco`, `make final` | clock tree, global route, fill and detailed route, timing ECO in two rounds, GDS |
+| `make cts`, `make grt`, `make route`, `make eco`, `make vt`, `make final` | clock tree, global route, fill and detailed route, timing ECO in two rounds, Vt recovery (LVT cells with setup slack to RVT, in place), GDS |
 | `make handoff` | the hand-off views in `build/pfe/handoff/`: GDS, abstract LEF with the supply straps, Liberty per corner (one session each), netlist with and without physical cells, SPEF, SDC per mode (each read back into a fresh OpenSTA), pin order, traced scan chains and the spare-cell list |
 | `make signoff` | everything from a clean checkout to the GDS, then the whole sign-off run beside the hand-off views and the own simulations, and last the metrics, which read sign-off's power report |
 | `make own-checks` | the scan shift simulation, MBIST through the TAP with its fail path and the four-state check on the hand-off netlist (`make own-sims`), and the target metrics, the floorplan check, the spare-cell reach and the power breakdown on the final layout (`make own-metrics`) |
