@@ -1902,14 +1902,14 @@ runs record), before any slew repair or route; on run F12's repaired and
 routed first round the check read 58.083 mW, so the saving does not carry
 over at that size, and the power goal is still missed there.
 
-After the second round, a Vt recovery stage gives LVT cells with setup
-slack to spare their RVT twins, which have the same outline and pins, so no
-cell moves and no wire changes. In the workload window an RVT cell switches
-with a little less internal energy than its LVT twin and leaks less; it is
-also slower. The stage reads the extraction of the last route with every
-case analysis lifted, so func, capture and bist paths and the scan paths
-are timed together. A cell is a candidate if every pin has more than 45 ps
-of setup slack at SS. The clock network keeps its cells, and so do the
+After the ECO rounds, a Vt recovery stage gives LVT cells with setup slack
+to spare their RVT twins, which have the same outline and pins, so no cell
+moves and no wire changes. In the workload window an RVT cell switches with
+a little less internal energy than its LVT twin and leaks less; it is also
+slower. The stage reads the extraction of the last route with every case
+analysis lifted, so func, capture and bist paths and the scan paths are
+timed together. A cell is a candidate if every pin has more than 45 ps of
+setup slack at SS. The clock network keeps its cells, and so do the
 exclusive-or cells and the half adder, whose timing groups differ between
 the kit's SS and FF views of RVT. Every candidate is swapped, and a swapped
 cell goes back to LVT if any of its pins falls under 30 ps of setup, if a
@@ -1922,6 +1922,18 @@ shift mode, where clk and hclk cross without the false paths of the func
 constraints, and hold at TT are left to sign-off. On run F12's first round
 (trial Q5 in the runs record), 46,134 cells went to RVT and sign-off's
 power check went from 58.083 to 57.648 mW.
+
+Between the second round and the Vt recovery, a slew ECO buffers every net
+with a pin over 98% of the 320 ps slew limit, at SS or FF, on the
+extraction of the second round's route, which judged the nets it changed on
+its own estimates. On run F12's route three pins ended at 320.4 to 324.8
+ps, two of them at the far end of a scan-enable net of 31 group buffers
+whose BUFx24 driver switches in 19 ps, so only a buffer helps. Only the new
+and resized cells move, and only their nets and their neighbors' nets are
+routed again. The Vt recovery stage then connects the spare cells' supply
+pins, which global_connect skips on cells marked dont_touch; their rails
+abut the rows' in the layout, so only the database's connection was
+missing.
 
 The tree builder hangs a few registers on nets that also drive clock
 buffers, whose wires span tens of um. After the tree such a register moves

@@ -12,12 +12,13 @@ PFE_SIGNOFF_OUT    ?= build/signoff/pfe
 
 export PFE_BACKEND_THREADS PFE_SRAM_OFFSET_PS PFE_ECO_REPAIR PFE_ROUTE_END_ITER
 
-.PHONY: cts grt route eco vt final handoff own-checks own-sims own-metrics backend bumps signoff
+.PHONY: cts grt route eco slew vt final handoff own-checks own-sims own-metrics backend bumps signoff
 
 cts: $(PFE_BUILD)/4_cts.odb
 grt: $(PFE_BUILD)/5_grt.odb
 route: $(PFE_BUILD)/5_route.odb
 eco: $(PFE_BUILD)/6_final.odb
+slew: $(PFE_BUILD)/6_slew.odb
 vt: $(PFE_BUILD)/6_vt.odb
 final: $(PFE_BUILD)/6_vt.odb $(PFE_BUILD)/6_final.gds
 handoff: $(PFE_HANDOFF)/stamp
@@ -79,10 +80,30 @@ $(PFE_BUILD)/6_eco.odb: $(PFE_BUILD)/stamps/eco
 $(PFE_BUILD)/6_final.odb: $(PFE_BUILD)/stamps/eco2
 	$(call pfe_eco_round,2,2)
 
+# SLEW ECO
+# Nets with a pin near the slew limit on the second round's route get buffers, and the nets
+# around them are routed again (see slew_eco.tcl).
+$(PFE_BUILD)/stamps/slew: $(PFE_BUILD)/6_final.odb pfe-force
+	$(call pfe_stamp,$(filter-out pfe-force,$^) $(PFE_FLOW)/settings.tcl $(PFE_FLOW)/corners.tcl $(PFE_FLOW)/eco_route.tcl $(PFE_FLOW)/slew_eco.tcl $(PFE_SDC),PFE_ROUTE_THREADS)
+
+$(PFE_BUILD)/6_slew.odb: $(PFE_BUILD)/stamps/slew
+	PFE_SLEW_STEP=extract $(OPENROAD) -log $(PFE_LOGS)/6_slew_extract.log $(PFE_FLOW)/slew_eco.tcl > /dev/null \
+	  || { tail -40 $(PFE_LOGS)/6_slew_extract.log; exit 1; }
+	PFE_SLEW_STEP=repair PFE_BACKEND_THREADS=$(PFE_ROUTE_THREADS) $(OPENROAD) -log $(PFE_LOGS)/6_slew.log \
+	  $(PFE_FLOW)/slew_eco.tcl > /dev/null || { tail -40 $(PFE_LOGS)/6_slew.log; exit 1; }
+	PFE_SLEW_STEP=route PFE_BACKEND_THREADS=$(PFE_ROUTE_THREADS) $(OPENROAD) -log $(PFE_LOGS)/6_slew_route.log \
+	  $(PFE_FLOW)/slew_eco.tcl > /dev/null || { test -f $(PFE_BUILD)/reports/slew_route_stopped.txt \
+	  || { tail -40 $(PFE_LOGS)/6_slew_route.log; exit 1; }; \
+	  echo "slew: the route step stopped on a pin without access point; the reroute step follows"; \
+	  PFE_SLEW_STEP=reroute PFE_BACKEND_THREADS=$(PFE_ROUTE_THREADS) $(OPENROAD) \
+	  -log $(PFE_LOGS)/6_slew_reroute.log $(PFE_FLOW)/slew_eco.tcl > /dev/null \
+	  || { tail -40 $(PFE_LOGS)/6_slew_reroute.log; exit 1; }; }
+	@cat $(PFE_BUILD)/reports/slew_figures.txt
+
 # VT RECOVERY
-# LVT cells with setup slack to spare take their RVT twins on the last ECO round's route, with no
-# cell moved and no wire changed (see vt_swap.tcl). Its database is the one signed off.
-$(PFE_BUILD)/stamps/vt: $(PFE_BUILD)/6_final.odb pfe-force
+# LVT cells with setup slack to spare take their RVT twins on the last route, with no cell moved
+# and no wire changed (see vt_swap.tcl). Its database is the one signed off.
+$(PFE_BUILD)/stamps/vt: $(PFE_BUILD)/6_slew.odb pfe-force
 	$(call pfe_stamp,$(filter-out pfe-force,$^) $(PFE_FLOW)/settings.tcl $(PFE_FLOW)/corners.tcl $(PFE_FLOW)/rvt.tcl $(PFE_FLOW)/vt_swap.tcl $(PFE_SDC),PFE_ROUTE_THREADS PFE_VT_ROUNDS)
 
 $(PFE_BUILD)/6_vt.odb: $(PFE_BUILD)/stamps/vt

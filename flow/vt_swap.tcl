@@ -1,15 +1,16 @@
 # VT RECOVERY
-# After the last ECO round, LVT cells with setup slack to spare take their RVT twins. A twin has
-# the same outline and pins, so no cell moves and no wire changes; only the masters and the GDS's
-# implant layers do. In the workload window an RVT cell switches with less internal energy than
+# After the ECO rounds and the slew ECO, LVT cells with setup slack to spare take their RVT
+# twins. A twin has the same outline and pins, so no cell moves and no wire changes; only the
+# masters and the GDS's implant layers do. In the workload window an RVT cell switches with less internal energy than
 # its LVT twin (the scan flop's clock pin about 4% less at the slew of the leaves) and leaks less,
 # and it is slower. The clock network keeps its cells: its buffers, trim buffers and clock gates
 # set the insertion delay and the skew. A register's clock pin loads its leaf net 3% less in RVT
 # (0.448 against 0.462 fF for SDFHx1 at SS), a fraction of a picosecond on a leaf net.
 #
-# Steps, each a session of its own: extract, the parasitics of 6_final.odb (extraction drops the
-# router's patches from the database in memory); swap, the recovery on that extraction, written
-# as 6_vt.odb, which the GDS, the hand-off views and sign-off read.
+# Steps, each a session of its own: extract, the parasitics of 6_slew.odb (extraction drops the
+# router's patches from the database in memory); swap, on that extraction, the recovery and the
+# spare cells' supply connection, written as 6_vt.odb, which the GDS, the hand-off views and
+# sign-off read.
 #
 # The swap is judged with every case analysis of the constraints lifted, as the ECO's hold repair
 # is, so that the paths of func, capture and bist are all timed at once, and the scan paths too.
@@ -24,9 +25,9 @@ source $::env(PFE_FLOW)/corners.tcl
 source $::env(PFE_FLOW)/rvt.tcl
 
 set step $::env(PFE_VT_STEP)
-set input 6_final.odb
+set input 6_slew.odb
 set output 6_vt.odb
-set spef $build/6_final.spef
+set spef $build/6_slew.spef
 # Setup slack a candidate must have on every pin, and the margins that the result keeps.
 set threshold_ps 45.0
 set setup_margin_ps 30.0
@@ -224,8 +225,9 @@ if {$failed} {
   puts "check: FAIL the Vt recovery left $failed endpoints under their margin that were not, or worse"
   exit 1
 }
-if {[sta::max_slew_violation_count] > $slews_before || [sta::max_capacitance_violation_count] > $caps_before} {
-  puts "check: FAIL the Vt recovery left more slew or capacitance violations than it found"
+if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count] > $caps_before} {
+  report_check_types -max_slew -max_capacitance -violators
+  puts "check: FAIL [sta::max_slew_violation_count] pins over the slew limit, [sta::max_capacitance_violation_count] over a capacitance limit after the Vt recovery"
   exit 1
 }
 if {$round > $rounds_max} {
@@ -233,6 +235,35 @@ if {$round > $rounds_max} {
   exit 1
 }
 puts "check: pass the Vt recovery keeps setup, hold, slew and capacitance"
+
+# SPARE SUPPLY
+# global_connect skips dont_touch cells (ODB-0383), so every spare cell's supply pins had no net,
+# although its rails abut the rows' (sign-off's grid and drop checks count them). They are
+# released for the connection.
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend held $inst
+  }
+}
+global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
+set loose 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr loose
+    }
+  }
+}
+if {$loose} {
+  puts "check: FAIL $loose supply pins are on no net"
+  exit 1
+}
+lappend figures vt_dont_touch_cells_connected [llength $held]
 
 pfe_write_db $output
 lappend figures vt_seconds [expr {[clock seconds] - $stage_start}]

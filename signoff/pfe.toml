@@ -37,10 +37,10 @@ model = ["rtl/fakeram7_64x256.sv"]
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "SDFHx*_ASAP7_75t_*/SI" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains and lockup latches are stitched after global placement"
+reason = "scan chains and lockup latches are stitched after global placement; with scan_en at 0 no scan flop selects its scan input, so holding it changes no next state, and the spare flops, whose outputs only the chains read, drop out of the comparison"
 
 # PORTS THE LOCKED LIMITS LEAVE OPEN
 # Scan ports outside shift mode take half of the main-clock period, as the

@@ -975,15 +975,22 @@ module pfe_tb;
 
   // AHB-Lite ERROR: a first cycle (hresp high, hreadyout low) is followed at once by the second
   // (both high), and no second cycle comes without a first, also when hresetn falls between them.
+  // The outputs are unknown at power-up until the first hclk edge with hresetn low, so the monitor
+  // starts at the edge after it.
   logic ahb_error_first = 1'b0;
+  bit   ahb_reset_acted = 1'b0;
 
   always @(posedge hclk) begin
-    if (ahb_error_first && (ahb_hresp !== 1'b1 || ahb_hreadyout !== 1'b1))
-      fail($sformatf("ERROR's first cycle followed by hresp=%b hreadyout=%b, expected its second cycle",
-                     ahb_hresp, ahb_hreadyout));
-    if (!ahb_error_first && ahb_hresp === 1'b1 && ahb_hreadyout === 1'b1)
-      fail("ERROR's second cycle without its first");
-    ahb_error_first = (ahb_hresp === 1'b1 && ahb_hreadyout === 1'b0);
+    if (ahb_reset_acted) begin
+      if (ahb_error_first && (ahb_hresp !== 1'b1 || ahb_hreadyout !== 1'b1))
+        fail($sformatf("ERROR's first cycle followed by hresp=%b hreadyout=%b, expected its second cycle",
+                       ahb_hresp, ahb_hreadyout));
+      if (!ahb_error_first && ahb_hresp === 1'b1 && ahb_hreadyout === 1'b1)
+        fail("ERROR's second cycle without its first");
+      ahb_error_first = (ahb_hresp === 1'b1 && ahb_hreadyout === 1'b0);
+    end
+    if (!hresetn)
+      ahb_reset_acted = 1'b1;
   end
 
   always @(posedge tck) begin
