@@ -112,7 +112,9 @@ foreach inst [$block getInsts] {
   # The kit's FF view of RVT gives the exclusive-or cells and the half adder other timing groups
   # than its SS view (STA-1111 with both read), so a session of both corners cannot time them.
   if {[regexp {^(XOR|XNOR|HA)} $base]} continue
+  # Spare cells keep the flavor that the spare list gives a later metal-only change.
   set name [$inst getName]
+  if {[string match spare_* $name]} continue
   set pins [get_pins -quiet -of_objects [get_cells $name]]
   set least 1e9
   set timed 0
