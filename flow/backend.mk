@@ -91,13 +91,15 @@ $(PFE_BUILD)/6_slew.odb: $(PFE_BUILD)/stamps/slew
 	  || { tail -40 $(PFE_LOGS)/6_slew_extract.log; exit 1; }
 	PFE_SLEW_STEP=repair PFE_BACKEND_THREADS=$(PFE_ROUTE_THREADS) $(OPENROAD) -log $(PFE_LOGS)/6_slew.log \
 	  $(PFE_FLOW)/slew_eco.tcl > /dev/null || { tail -40 $(PFE_LOGS)/6_slew.log; exit 1; }
-	PFE_SLEW_STEP=route PFE_BACKEND_THREADS=$(PFE_ROUTE_THREADS) $(OPENROAD) -log $(PFE_LOGS)/6_slew_route.log \
-	  $(PFE_FLOW)/slew_eco.tcl > /dev/null || { test -f $(PFE_BUILD)/reports/slew_route_stopped.txt \
-	  || { tail -40 $(PFE_LOGS)/6_slew_route.log; exit 1; }; \
-	  echo "slew: the route step stopped on a pin without access point; the reroute step follows"; \
-	  PFE_SLEW_STEP=reroute PFE_BACKEND_THREADS=$(PFE_ROUTE_THREADS) $(OPENROAD) \
-	  -log $(PFE_LOGS)/6_slew_reroute.log $(PFE_FLOW)/slew_eco.tcl > /dev/null \
-	  || { tail -40 $(PFE_LOGS)/6_slew_reroute.log; exit 1; }; }
+	@step=route; for try in 0 1 2 3; do \
+	  echo "slew: $$step step"; \
+	  PFE_SLEW_STEP=$$step PFE_BACKEND_THREADS=$(PFE_ROUTE_THREADS) $(OPENROAD) -log $(PFE_LOGS)/6_slew_$$step$$try.log \
+	    $(PFE_FLOW)/slew_eco.tcl > /dev/null && break; \
+	  test -f $(PFE_BUILD)/reports/slew_route_stopped.txt || { tail -40 $(PFE_LOGS)/6_slew_$$step$$try.log; exit 1; }; \
+	  echo "slew: the router stopped on $$(cat $(PFE_BUILD)/reports/slew_route_stopped.txt), without access point"; \
+	  step=retry; test $$try -lt 2 || step=reroute; \
+	  test $$try -lt 3 || exit 1; \
+	done
 	@cat $(PFE_BUILD)/reports/slew_figures.txt
 
 # VT RECOVERY

@@ -8,7 +8,12 @@
 #
 # Steps, each a session of its own: extract, the parasitics of 6_final.odb; repair, the buffers,
 # the legalization and the incremental global route, written as slew_repaired.odb, or 6_slew.odb
-# itself when no pin is over; route and reroute, as in the ECO rounds (eco_route.tcl).
+# itself when no pin is over; route, as in the ECO rounds (eco_route.tcl). A route that stops on
+# a pin without access point (DRT-1231) names it in slew_route_stopped.txt, and the retry step
+# routes the repaired database again with the wires of every named pin's cell stripped too, the
+# names of earlier stops kept: on F12 the router stopped once, on a scan-enable pin of tag
+# pipeline 0 that no change touched, 11 minutes in. The reroute step of the ECO rounds, which
+# routes the whole block again, is the last resort.
 source $::env(PFE_FLOW)/corners.tcl
 
 set step $::env(PFE_SLEW_STEP)
@@ -18,13 +23,15 @@ set repaired slew_repaired.odb
 set stopped $reports/slew_route_stopped.txt
 set spef $build/6_final.spef
 
-if {$step in {route reroute}} {
+set named $reports/slew_route_named.txt
+if {$step in {route retry reroute}} {
   if {![file exists $build/$repaired]} {
     puts "slew: no repaired database, so nothing to route"
     exit 0
   }
   pfe_read_db_corners $repaired
 } else {
+  file delete $named
   file delete $build/$repaired $stopped
   pfe_read_db_corners 6_final.odb
 }
@@ -49,6 +56,51 @@ if {$step eq "extract"} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $spef
   exit 0
+}
+if {$step eq "retry"} {
+  set handle [open $stopped]
+  set pins [split [string trim [read $handle]] \n]
+  close $handle
+  if {[file exists $named]} {
+    set handle [open $named]
+    set pins [concat [split [string trim [read $handle]] \n] $pins]
+    close $handle
+  }
+  set pins [lsort -unique $pins]
+  set handle [open $named w]
+  puts $handle [join $pins \n]
+  close $handle
+  file delete $stopped
+  global_route -start_incremental
+  set count 0
+  foreach pin $pins {
+    set inst [$block findInst [file dirname $pin]]
+    if {$inst eq "NULL"} {
+      puts "check: FAIL the router named $pin, whose cell is not in the database"
+      exit 1
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr count
+      }
+    }
+  }
+  set_global_routing_layer_adjustment M2 0.45
+  set_global_routing_layer_adjustment M3 0.35
+  set_global_routing_layer_adjustment M4-M7 0.25
+  if {[catch {global_route -end_incremental -congestion_report_file $reports/slew_congestion_retry.rpt} message]} {
+    puts "check: FAIL global route for the retry left overflow: $message"
+    exit 1
+  }
+  set handle [open $reports/slew_repair_figures.tcl]
+  eval [read $handle]
+  close $handle
+  set handle [open $reports/slew_repair_figures.tcl w]
+  puts $handle [list set figures [concat $figures [list slew_retry_pins [llength $pins] slew_retry_nets $count]]]
+  close $handle
+  set step route
 }
 if {$step in {route reroute}} {
   source $::env(PFE_FLOW)/eco_route.tcl
