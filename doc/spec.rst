@@ -1814,10 +1814,22 @@ to it with 50 delay buffers. The steps, in their order:
 - The tree is built in SLVT, with leaves of at most 14 registers within
   30 um and the clock gates grouped by four within 30 um. SLVT takes about
   50 ps off the mean for the same structure, for 2.4% of the cells.
-- The tree is legalized, and a delay buffer of the builder is removed where
-  the registers below it are later than the mean by more than half its
-  delay. Then each clock gate whose registers are more than 12 ps ahead of
-  the mean gets a BUFx4 in front of its clock pin, up to three.
+- The tree is legalized. A branch buffer of the builder that drives only
+  buffers and stands more than 45 um from their centre moves to it, and a
+  clock gate more than 10 um from the only buffer it drives moves beside
+  it. On run F12's placement the builder had left four branch buffers of
+  the tag row at the macros' south edge, driving 100 to 130 um of wire up
+  the channels, and legalization had put one copy of a tag pipeline 0 read
+  gate on the far side of two macros from its tree (43 um, 65 ps).
+- A delay buffer of the builder is removed where the registers below it are
+  later, by more than half its delay, than the mean of the registers with
+  no delay buffer above them, until none is. The builder pads every branch
+  to the branches that it finds latest before legalization; on F12 those
+  came out 5 to 20 ps earlier once legalized, while the median register
+  carried 72 ps of delay buffers, and a trim to the mean of all registers,
+  which the padding itself holds up, left the mean at 350.8 ps. Then each
+  clock gate whose registers are more than 12 ps ahead of the mean gets a
+  BUFx4 in front of its clock pin, up to three.
 - A BUFx24 beside the ``clk`` port drives the wire to the root at the
   core's centre, instead of the constraints' BUFx2.
 

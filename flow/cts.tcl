@@ -111,11 +111,13 @@ set ::clock_tree_built 1
 pfe_read_sdc $::env(PFE_SDC)
 
 # DELAY BUFFER TRIM
-# The builder pads branches with delay buffers from its own delay model, and on this block some
-# padded branches end up the latest of the clock. A delay buffer goes when the registers below it
-# are later than the mean by more than half its own delay, latest branch first. The tree is
-# legalized first: trimmed on unlegalized buffers, the tag pipeline 1 branches of a trial moved
-# from the mean to 40 ps after it once legalized.
+# The builder pads every branch up to the branches that it finds latest before legalization. On
+# run F12's placement those were nine gates of the tag row behind clkbuf_3_6_0_clk, which came out
+# 5 to 20 ps earlier once legalized, while the median register carried 72 ps of delay buffers.
+# Registers with no delay buffer above them cannot come earlier, so a delay buffer goes when the
+# registers below it are later than the mean of those registers by more than half its own delay,
+# latest branch first. The tree is legalized first: trimmed on unlegalized buffers, the tag
+# pipeline 1 branches of a trial moved from the mean to 40 ps after it once legalized.
 #
 # LEAVES ACROSS A MACRO
 # The builder clusters registers by distance and does not see the macros. Registers that detailed
@@ -223,6 +225,16 @@ puts "clock leaves: $leaf_splits leaf nets split at a macro"
 # (design review, K16). Each buffer that drives only registers or macros moves to their centre before
 # legalization; on F6's placement, 3 of 1,320 leaf buffers then stood more than 10 um from it,
 # against 155.
+#
+# CLOCK CELLS AT THEIR LOADS
+# The builder keeps its branch buffers out of the tag row, at the macros' south edge, so a branch
+# whose leaves lie up the channels drives 100 to 130 um of wire (on F12, clkbuf_3_6_0_clk and
+# clkbuf_4_13_0_clk_regs, with 105 to 120 ps of slew at their leaves). A builder buffer that drives
+# only buffers and stands more than 45 um from their centre moves to it; the H-tree's own offsets
+# on this block are at most 39 um. A gate can also be legalized to the far side of a macro from
+# the root buffer of its tree, as one copy of the tag pipeline 0 read gate was on F12 (43 um, 65 ps
+# against 28 ps for the median gate), so a gate more than 10 um from the only buffer it drives
+# moves beside it.
 set leaf_targets [dict create]
 foreach inst [$block getInsts] {
   if {![string match clkbuf* [$inst getName]]} continue
@@ -260,20 +272,90 @@ dict for {inst target} $leaf_targets {
   }
 }
 puts "clock leaves: $far leaf buffers more than 10 um from their registers' centre after legalization"
+
+# branch buffers at their loads
+set branches_moved 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} continue
+  set loads [lmap iterm [[[$inst findITerm Y] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {![llength $loads]} continue
+  set xs 0
+  set ys 0
+  foreach iterm $loads {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set loads {}
+      break
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    incr xs $x
+    incr ys $y
+  }
+  if {![llength $loads]} continue
+  set x [expr {$xs / [llength $loads]}]
+  set y [expr {$ys / [llength $loads]}]
+  lassign [$inst getLocation] bx by
+  if {abs($x - $bx) + abs($y - $by) <= 45 * $dbu} continue
+  puts [format "clock branch %s: %.1f um from the centre of its %d loads, moved there" [$inst getName] \
+    [expr {double(abs($x - $bx) + abs($y - $by)) / $dbu}] [llength $loads]]
+  $inst setLocation $x $y
+  incr branches_moved
+}
+
+# gates beside their root buffers
+set gates_moved 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set net [[$gate findITerm GCLK] getNet]
+  if {$net eq "NULL"} continue
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] != 1} continue
+  set root [[lindex $loads 0] getInst]
+  if {![string match BUF* [[$root getMaster] getName]]} continue
+  lassign [$gate getLocation] gx gy
+  lassign [$root getLocation] rx ry
+  if {abs($gx - $rx) + abs($gy - $ry) <= 10 * $dbu} continue
+  puts [format "clock gate %s: %.1f um from its root buffer %s, moved beside it" [$gate getName] \
+    [expr {double(abs($gx - $rx) + abs($gy - $ry)) / $dbu}] [$root getName]]
+  $gate setLocation [expr {$rx - [[$gate getMaster] getWidth]}] $ry
+  incr gates_moved
+}
+if {$branches_moved || $gates_moved} {
+  detailed_placement
+}
+puts "clock cells: $branches_moved branch buffers moved to their loads, $gates_moved gates beside their root buffers"
+
 set half [expr {[get_property [get_clocks clk] period] / 2.0}]
 set trimmed 0
-for {set pass 0} {$pass < 40} {incr pass} {
+while {1} {
   estimate_parasitics -placement
   set latency [dict create]
   foreach iterm [pfe_clock_sinks clk] {
     dict set latency $iterm [pfe_latency $iterm arrival_max_rise $half]
   }
-  set target [expr {[tcl::mathop::+ {*}[dict values $latency]] / [dict size $latency]}]
-  set worst NULL
-  set worst_excess 0.0
+  set below [dict create]
+  set buffered [dict create]
   foreach inst [$block getInsts] {
     if {![regexp {^delaybuf_\d+_clk$} [$inst getName]]} continue
-    set values [lmap iterm [pfe_net_sinks [[$inst findITerm Y] getNet]] {dict get $latency $iterm}]
+    set sinks [pfe_net_sinks [[$inst findITerm Y] getNet]]
+    dict set below $inst $sinks
+    foreach iterm $sinks {
+      dict set buffered $iterm 1
+    }
+  }
+  set free {}
+  dict for {iterm value} $latency {
+    if {![dict exists $buffered $iterm]} {
+      lappend free $value
+    }
+  }
+  if {![llength $free]} {
+    set free [dict values $latency]
+  }
+  set target [expr {[tcl::mathop::+ {*}$free] / [llength $free]}]
+  set worst NULL
+  set worst_excess 0.0
+  dict for {inst sinks} $below {
+    set values [lmap iterm $sinks {dict get $latency $iterm}]
     if {![llength $values]} continue
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     set delay [expr {[get_property [get_pins [$inst getName]/Y] arrival_max_rise] - [get_property [get_pins [$inst getName]/A] arrival_max_rise]}]
@@ -281,7 +363,7 @@ for {set pass 0} {$pass < 40} {incr pass} {
     if {$excess > $worst_excess} {
       set worst $inst
       set worst_excess $excess
-      set worst_line [format "%s: %d registers at %.1f ps, mean %.1f ps, delay %.1f ps" [$inst getName] [llength $values] $mean $target $delay]
+      set worst_line [format "%s: %d registers at %.1f ps, target %.1f ps, delay %.1f ps" [$inst getName] [llength $values] $mean $target $delay]
     }
   }
   if {$worst eq "NULL"} break

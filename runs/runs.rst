@@ -20,7 +20,8 @@ The F11 rows are the stages of the eleventh pass, on RTL that a later
 commit mends, so it is a trial of the release 1.2 flow and no release. The
 Q rows are trials of the ECO's power recovery on F11's databases, of
 the ECO's first round on F12's route, and of the Vt recovery on F12's
-first round. The F12 rows are the stages of the
+first round. The C rows are trials of the tree stage alone on F12's
+placement. The F12 rows are the stages of the
 twelfth pass, the release 1.2 pass of the head's RTL.
 
 .. list-table::
@@ -642,6 +643,39 @@ twelfth pass, the release 1.2 pass of the head's RTL.
      - n/a
      - n/a
      - `power trials <2026-12-24-power-trials.rst>`_
+   * - C1
+     - F12's placement; tree stage at e96ab60, alone, 4 threads
+     - tree stage as F12 (reproduced to the digit); clk mean 350.8 ps, skew 53.8 ps at SS
+     - +7.2
+     - 0
+     - +16.1 (SS), +2.7 (FF)
+     - n/a
+     - n/a
+     - 73,595
+     - 10,795.9
+     - `tree trials <2026-12-25-tree-trials.rst>`_
+   * - C2
+     - F12's placement; trim to the unpadded registers' mean, gates beside their root buffers
+     - tree stage; clk mean 324.3 ps, skew 53.7 ps at SS
+     - +13.2
+     - 0
+     - +7.4 (SS), -3.4 (FF)
+     - n/a
+     - n/a
+     - 73,185
+     - 10,761.4
+     - `tree trials <2026-12-25-tree-trials.rst>`_
+   * - C3
+     - F12's placement; C2 and branch buffers at their loads (the tree stage of the head)
+     - tree stage; clk mean 324.7 ps, skew 48.9 ps at SS (183.7 and 38.0 ps at FF)
+     - +13.2
+     - 0
+     - +8.7 (SS), +3.5 (FF)
+     - n/a
+     - n/a
+     - 73,080
+     - 10,753.8
+     - `tree trials <2026-12-25-tree-trials.rst>`_
    * - F12 tree
      - 5f5a9d7
      - fresh clone with an empty build folder and the locked limits, to the tree
