@@ -1942,10 +1942,16 @@ its own estimates. On run F12's route three pins ended at 320.4 to 324.8
 ps, two of them at the far end of a scan-enable net of 31 group buffers
 whose BUFx24 driver switches in 19 ps, so only a buffer helps. Only the new
 and resized cells move, and only their nets and their neighbors' nets are
-routed again. The Vt recovery stage then connects the spare cells' supply
-pins, which global_connect skips on cells marked dont_touch; their rails
-abut the rows' in the layout, so only the database's connection was
-missing.
+routed again. A route that stops on a pin without access point (DRT-1231)
+is retried twice, each time with the nets of every named pin's cell
+stripped, before the whole block is routed again; on F12 the route stopped
+once, on a scan-enable pin that no change touched. The far loads of a split
+net are cut into groups of at most eight, each with a BUFx4f halfway
+between the driver and the group's centre, since the resizer's own repair
+judges these nets on its wire estimate and leaves them as they are. The Vt
+recovery stage then connects the spare cells' supply pins, which
+global_connect skips on cells marked dont_touch; their rails abut the rows'
+in the layout, so only the database's connection was missing.
 
 The tree builder hangs a few registers on nets that also drive clock
 buffers, whose wires span tens of um. After the tree such a register moves

@@ -1,5 +1,5 @@
-Twelfth full pass F12: the mended RTL through the first ECO round
-=================================================================
+Twelfth full pass F12: the mended RTL through the ECO and a first sign-off run
+=============================================================================
 
 Run F12 is the release 1.2 pass of the head's RTL, the first layout of
 the RTL with all six reset and issue mends. It began as ``make route
@@ -161,14 +161,124 @@ setup to 30 ps and hold wherever it is under +2 ps. Whether that closes
 the 60 ps spread and the 350 ps mean together is not known. The pass was
 stopped by hand at the start of the second round, for the landing.
 
+Second ECO round
+----------------
+
+The pass went on from its second round at 04:36 with the same command.
+Before the skew trim the round took out two more late delay buffers,
+``delaybuf_30_clk`` (76 registers at 381.0 ps, mean 345.5 ps) and
+``delaybuf_28_clk`` (36 registers at 364.8 ps). The trim, in a window of
+333.4 to 390.4 ps, buffered 159, 12 and 3 leaf nets in three passes. Slew
+repair inserted 81 buffers for 65 violations, setup repair took 18
+endpoints from -6.7 to +32.2 ps on the round's estimates (12 of its 13
+resizes were Vt swaps), and hold repair inserted 782 buffers for 741
+endpoints. The round changed 1,052 cells, stripped the wires of 21,949 nets
+on pins with M2 shapes and rerouted 29,990 nets in all, and its route ended
+with 0 violations after 2 h 5 min (7,611 s for the round).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, flow's extraction of the route
+     - first round
+     - second round
+   * - ``clk`` at SS: earliest, mean, latest, spread
+     - 321.6, 345.5, 390.4, 68.8 ps
+     - 331.2, 348.0, 390.0, 58.7 ps
+   * - ``clk`` at FF: mean, spread
+     - 196.2, 45.1 ps
+     - 197.3, 43.8 ps
+   * - setup WNS at SS
+     - -16.5 ps
+     - +25.2 ps
+   * - hold WNS at SS and FF
+     - -30.7, -22.6 ps
+     - +7.1, +0.7 ps
+   * - port registers from their mean
+     - 33.6 ps
+     - 29.2 ps
+   * - cells, area, hold buffers
+     - 74,739, 10,890.9 um2, 4,600
+     - 75,775, 10,976.9 um2, 5,382
+
+Vt recovery and the first sign-off run
+--------------------------------------
+
+The clone was then moved to e96ab60, which adds the Vt recovery stage after
+the second round (see the `power trials <2026-12-24-power-trials.rst>`_,
+trial Q5) and changes no earlier stage. On the second round's database the
+stage swapped 65,771 candidates, sent 19,491 back for setup and 98 for
+slew, and kept 46,182 cells in RVT (188 s). Hold with every case analysis
+lifted went from +7.1 to +14.4 ps at SS and from +0.7 to +4.7 ps at FF,
+since the slower cells are on the data paths.
+
+The GDS, the hand-off views, the own simulations and the whole sign-off run
+followed. Sign-off's verdict was ``SIGNOFF FAIL pfe (not signed off): 23
+passed; failed: gatesim, equiv, grid, ir, electrical``. Setup and hold
+passed in every mode and corner (setup +26.0 ps, hold +4.7 ps), the power
+check read 57.784 mW and the goals check passed, and drc, lvs and routing
+passed. The five failures and their mends:
+
+- electrical: three pins over the 320 ps slew limit,
+  ``g_bank[0].u_pipe.c5_data[211]_reg/SI`` at 324.8 ps at SS and
+  ``scan_en_group_298/A`` and ``scan_en_group_384/A`` at 322.1 and
+  320.4 ps at FF. The last two are the far end of a scan-enable net of 31
+  group buffers whose BUFx24 driver (``wire11875``, added by the second
+  round's slew repair on its estimates) switches in 19 ps, so no stronger
+  driver helps; the resizer's ``repair_design`` on the extraction found
+  them and changed nothing (RSZ-0034), judging the net on its own estimate.
+  The slew ECO stage (``flow/slew_eco.tcl``) now splits such nets.
+- grid and ir: the 3,224 supply pins of the 1,612 spare cells were on no
+  net, because ``global_connect`` skips cells marked dont_touch (ODB-0383).
+  The Vt recovery stage now connects them.
+- equiv: 120 spare flops undecided. Their data inputs are tied low and they
+  have no reset, so they are constant only once clocked, and the scan chains
+  read them. With every scan flop's scan input held at 0 beside
+  ``scan_en = 0`` they drop out (42 s, pass); holding their clock pins
+  instead left 130 undecided.
+- gatesim: every run failed from the all-ones start, "ERROR's second cycle
+  without its first" at the first hclk edge. The outputs are unknown at
+  power-up until the first edge with hresetn low, which the interface
+  document states, and the bench's ERROR monitor sampled them there; it now
+  starts at the edge after the first one in reset. gatesim on F12's two
+  netlists then passed all 24 runs (752 s).
+
+The own metrics also stopped: the Vt recovery had given the spare flops
+RVT, which the spare-cell check rejects. Spare cells now keep LVT.
+
+Slew ECO
+--------
+
+At 6a66aa3 the pass went on from the slew ECO. On the second round's
+extraction the stage found six pins over 98% of the limit on two nets. The
+SI net got one BUFx4f halfway to its far load, and the scan-enable net's 17
+farther loads three BUFx4f in groups of six, six and five. Its route
+stopped once, 11 minutes in, on ``g_bank[0].u_pipe.c4_hit_live[1]_reg/SE``
+(DRT-1231), a pin that no change touched, and the retry step routed again
+with that cell's nets stripped.
+
+While the clone stood between commits, a pull brought the tree stage's
+change of b9430f7 into it, and the tree stage's stamp was rewritten before
+the make was stopped; its stamp was written again from the same inputs and
+given its old date, so the tree stage was not redone. The tree stage's
+log of F12 was overwritten by the stopped run; its reports are F12's.
+
 What was not run
 ----------------
 
-The second round, the GDS, the hand-off views, the sign-off run and the
-own checks have not run, so F12 has no verdict here. The pass goes on from
-its second round with the same command in the same clone.
+The slew ECO's retry was still routing when the pass was stopped for the
+landing, so the Vt recovery at 6a66aa3, the GDS, the hand-off views, the
+sign-off run on the mended flow and the own checks have not run, and F12
+has no verdict. The pass goes on from its slew ECO with ``make signoff
+PFE_ROUTE_THREADS=14 SIGNOFF_THREADS=14 SIGNOFF_ARGS=--record`` in the same
+clone at 6a66aa3.
+
+F12's tree stage read a mean of 350.8 ps on its estimates, over the target
+of 350 ps, so F12 cannot meet every target even with a sign-off pass. The
+tree stage at b9430f7 (trials C1 to C3 in the `tree trials
+<2026-12-25-tree-trials.rst>`_) is for the next pass.
 
 The late delay buffer's rule is written twice, in the tree stage and in
-the ECO, and the duplicate check lists the two delay measurements as one
-shape. The tree stage was left as it is so that F12's stages up to the
-route keep their stamps; the two are to become one procedure.
+the ECO, and the slew ECO's extract and route dispatch repeats the ECO's;
+the duplicate check lists both. The ECO was left as it is so that F12's
+stamps hold.

@@ -731,6 +731,28 @@ twelfth pass, the release 1.2 pass of the head's RTL.
      - 74,739
      - 10,890.9
      - `twelfth pass <2026-12-25-twelfth-pass.rst>`_
+   * - F12 ECO, second round
+     - 6efe845 (stages to the route at 5f5a9d7)
+     - two more late delay buffers out, skew trim of 174 leaf nets, slew, setup and hold repair (782 hold buffers), route with 0 violations; routed clk 348.0 ps mean and 58.7 ps spread at SS
+     - +25.2 (flow's extraction of its route)
+     - 0
+     - +7.1 (SS), +0.7 (FF)
+     - 0
+     - 0 router violations
+     - 75,775
+     - 10,976.9
+     - `twelfth pass <2026-12-25-twelfth-pass.rst>`_
+   * - F12 Vt recovery and sign-off
+     - e96ab60 (stages to the second round as above)
+     - Vt recovery (46,182 cells to RVT), GDS, hand-off views and the whole sign-off run: SIGNOFF FAIL, 23 passed; gatesim, equiv, grid, ir and electrical failed; power 57.784 mW
+     - +26.0 (sign-off)
+     - 0
+     - +4.7 (sign-off)
+     - n/a
+     - drc, lvs and routing pass
+     - 75,775
+     - 10,976.9
+     - `twelfth pass <2026-12-25-twelfth-pass.rst>`_
    * - Q5
      - F12's first-round database; Vt recovery stage in a session of its own
      - 46,134 LVT cells to RVT in place, no cell moved; sign-off's power check 58.083 to 57.648 mW

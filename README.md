@@ -30,34 +30,26 @@ scan-enable fanout, the MBIST fail path under test, tests for the two
 mutants that survived F10's draw, and the RTL mends of five reset and issue
 defects of release 1.1 and of a sixth, a register transfer whose data phase
 is open when `hresetn` falls alone (design review, section Reset and issue
-defects of release 1.1). The RTL and the flow from the spare stage on differ
-from c77a1e5, and no release pass has run on the head's RTL yet. The tree stage now
-hangs the spare flops on leaf nets after the tree, which took sign-off's
-power reading of the route stage to 57.83 mW (trial H4, goal 58.0), and
-splits leaf nets whose registers lie on two sides of a macro: on H4's
-placement the routed `clk` spread at SS before the ECO fell from 96.8 to
-60.6 ps (trial H5). Run F11, a full pass of commit 9706646 (the RTL before
-the sixth mend), reached the first ECO round with the routed `clk` at 325.2
-ps mean and 57.2 ps skew at SS, setup +23.0 ps and 4,689 hold buffers, but
-sign-off's power check read 58.063 mW there, over the 58.0 mW goal
-(`runs/2026-12-24-eleventh-pass.rst`). The first ECO round now begins with
-the resizer's power recovery on the routed extraction: on F11's first
-round it took 805 repeaters and gates down and sign-off's power check to
-56.508 mW, before the slew and setup repairs that follow it in the flow
-(trial Q1, `runs/2026-12-24-power-trials.rst`), a saving that did not
-carry over at that size to a repaired and routed layout. Run F12, the release 1.2
-pass of the head's RTL (fresh clone of 5f5a9d7, moved to 6efe845 for the
-ECO script), routed with 0 violations; on its route `clk` spread to
-93.1 ps at SS under one delay buffer of tag pipeline 0, which the first
-ECO round now takes out before the skew trim (434 leaf nets trimmed
-instead of 1,535). After that round's route `clk` reads 345.5 ps mean
-and 68.8 ps spread at SS, with setup -16.5 ps and hold -30.7 ps left to
-the second round, and sign-off's power check reads 58.083 mW there, still
-over the 58.0 mW goal, so F12 has no verdict yet and the power goal is
-still missed
-(`runs/2026-12-25-twelfth-pass.rst`). Trials are recorded in
-`runs/2026-12-23-spare-trials.rst`, `runs/2026-12-24-trials.rst` and
-`runs/2026-12-24-clock-trials.rst`.
+defects of release 1.1). Run F12, the release 1.2 pass of the head's RTL
+(fresh clone of 5f5a9d7 with an empty `build/`), has been through both ECO
+rounds: routed `clk` 348.0 ps mean and 58.7 ps spread at SS, setup +25.2 ps
+and hold +0.7 ps at FF on the flow's extraction, 5,382 hold buffers. A Vt
+recovery stage after the ECO gives LVT cells with setup slack their RVT
+twins in place (46,182 cells on F12), and sign-off's first run on that
+layout read 57.784 mW, within the 58.0 mW goal, with setup and hold met in
+every mode. That run failed five checks, which the head mends: three pins
+over the slew limit (a slew ECO stage now splits such nets on the route's
+extraction), the spare cells' supply pins on no net (grid and drop), spare
+flops undecided in the equivalence, and a bench monitor that judged the
+AHB outputs before reset had acted (gatesim). F12 stands in its slew ECO
+at commit 6a66aa3 and has no verdict yet. Its tree missed the target on the
+tree stage's estimates (mean 350.8 ps against 350 ps); the head's tree
+stage takes the mean on F12's placement to 324.7 ps with 48.9 ps of skew
+(trials C1 to C3, `runs/2026-12-25-tree-trials.rst`), which a later pass
+must carry through routing and sign-off. Records:
+`runs/2026-12-25-twelfth-pass.rst`, `runs/2026-12-24-power-trials.rst`
+(trials Q1 to Q5), `runs/2026-12-24-eleventh-pass.rst` and the trial
+records listed in `runs/runs.rst`.
 Every figure in the table below is still release 1.1's.
 
 ## Targets
@@ -141,6 +133,20 @@ release 1.1 outcome) and the F10 record:
   windows, LVS extracted no device, and the rtl check rests 17 of 12,573
   registers' next states on random simulation rather than a proof
 
+Open at the head, beside the release's list:
+
+- run F12 has no verdict: its slew ECO, Vt recovery, GDS, hand-off views,
+  sign-off run and own checks at 6a66aa3 have not finished
+- F12's tree stage read a mean `clk` insertion of 350.8 ps on its
+  estimates, over the 350 ps target; the head's tree stage is not yet
+  routed or signed off
+- the rule that takes out late delay buffers is written in the tree stage
+  and again in the ECO, and the slew ECO's extract and route steps repeat
+  the ECO's; the duplicate check lists both, and they stay apart so that
+  F12's stamps hold
+- the Vt recovery leaves hold in shift mode, where clk and hclk cross
+  without the func constraints' false paths, and hold at TT to sign-off
+
 ## Building
 
 The tools are the machine's: `signoff` (the sign-off command, required),
@@ -153,7 +159,7 @@ is installed (`$FLOW_HOME/platforms/asap7`).
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, mutants and coverage checks, the flow through global placement, the spare cells and the scan stitch, sign-off's early checks on that database, the floorplan and scan check, and the tests of the power breakdown and the spare-cell check on bad inputs |
 | `make flow` | synthesis, floorplan, power grid, timing-driven placement, spare cells, scan stitch, detailed placement, timing report, floorplan check and spare-cell reach, in `build/pfe/` |
-| `make cts`, `make grt`, `make route`, `make eco`, `make vt`, `make final` | clock tree, global route, fill and detailed route, timing ECO in two rounds, Vt recovery (LVT cells with setup slack to RVT, in place), GDS |
+| `make cts`, `make grt`, `make route`, `make eco`, `make slew`, `make vt`, `make final` | clock tree, global route, fill and detailed route, timing ECO in two rounds, slew ECO (nets near the slew limit split on the route's extraction), Vt recovery (LVT cells with setup slack to RVT, in place, and the spare cells' supply pins), GDS |
 | `make handoff` | the hand-off views in `build/pfe/handoff/`: GDS, abstract LEF with the supply straps, Liberty per corner (one session each), netlist with and without physical cells, SPEF, SDC per mode (each read back into a fresh OpenSTA), pin order, traced scan chains and the spare-cell list |
 | `make signoff` | everything from a clean checkout to the GDS, then the whole sign-off run beside the hand-off views and the own simulations, and last the metrics, which read sign-off's power report |
 | `make own-checks` | the scan shift simulation, MBIST through the TAP with its fail path and the four-state check on the hand-off netlist (`make own-sims`), and the target metrics, the floorplan check, the spare-cell reach and the power breakdown on the final layout (`make own-metrics`) |
