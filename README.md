@@ -141,9 +141,11 @@ Open at the head, beside the release's list:
   estimates, over the 350 ps target; the head's tree stage is not yet
   routed or signed off
 - the rule that takes out late delay buffers is written in the tree stage
-  and again in the ECO, and the slew ECO's extract and route steps repeat
-  the ECO's; the duplicate check lists both, and they stay apart so that
-  F12's stamps hold
+  and again in the ECO, the slew ECO's extract and route steps repeat the
+  ECO's, and its opening lines (database, constraints and parasitics) are
+  those of the route and global-route stages; the duplicate check lists
+  them, and the ECO and tree stages stay as they are so that F12's stamps
+  hold
 - the Vt recovery leaves hold in shift mode, where clk and hclk cross
   without the func constraints' false paths, and hold at TT to sign-off
 
