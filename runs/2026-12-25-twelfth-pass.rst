@@ -255,7 +255,15 @@ SI net got one BUFx4f halfway to its far load, and the scan-enable net's 17
 farther loads three BUFx4f in groups of six, six and five. Its route
 stopped once, 11 minutes in, on ``g_bank[0].u_pipe.c4_hit_live[1]_reg/SE``
 (DRT-1231), a pin that no change touched, and the retry step routed again
-with that cell's nets stripped.
+with that cell's nets stripped. The retry did not stop, but its router's
+0th iteration ended with 1,950 violations over the whole die, and its
+first optimization iteration took 30 minutes and left 1,843 at 80%; the
+first attempt had reached 767 violations 30% into its 0th iteration. Forty
+nets with changed wires do not explain that many. The repair step removes
+every filler cell and fills the block again after the legalization, so
+the decap and filler cells may have changed places under wires that were
+kept; this is not verified. The retry was stopped after 81 minutes, for the
+landing.
 
 While the clone stood between commits, a pull brought the tree stage's
 change of b9430f7 into it, and the tree stage's stamp was rewritten before
@@ -266,12 +274,12 @@ log of F12 was overwritten by the stopped run; its reports are F12's.
 What was not run
 ----------------
 
-The slew ECO's retry was still routing when the pass was stopped for the
-landing, so the Vt recovery at 6a66aa3, the GDS, the hand-off views, the
+The slew ECO's retry was stopped while its router worked through those
+violations, so the Vt recovery at 6a66aa3, the GDS, the hand-off views, the
 sign-off run on the mended flow and the own checks have not run, and F12
-has no verdict. The pass goes on from its slew ECO with ``make signoff
-PFE_ROUTE_THREADS=14 SIGNOFF_THREADS=14 SIGNOFF_ARGS=--record`` in the same
-clone at 6a66aa3.
+has no verdict. The slew ECO's fill is to be read first: a stage that
+keeps the fill away from its new cells would leave the kept wires as they
+were.
 
 F12's tree stage read a mean of 350.8 ps on its estimates, over the target
 of 350 ps, so F12 cannot meet every target even with a sign-off pass. The

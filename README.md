@@ -41,8 +41,8 @@ every mode. That run failed five checks, which the head mends: three pins
 over the slew limit (a slew ECO stage now splits such nets on the route's
 extraction), the spare cells' supply pins on no net (grid and drop), spare
 flops undecided in the equivalence, and a bench monitor that judged the
-AHB outputs before reset had acted (gatesim). F12 stands in its slew ECO
-at commit 6a66aa3 and has no verdict yet. Its tree missed the target on the
+AHB outputs before reset had acted (gatesim). F12 was stopped in its slew
+ECO at commit 6a66aa3 and has no verdict. Its tree missed the target on the
 tree stage's estimates (mean 350.8 ps against 350 ps); the head's tree
 stage takes the mean on F12's placement to 324.7 ps with 48.9 ps of skew
 (trials C1 to C3, `runs/2026-12-25-tree-trials.rst`), which a later pass
@@ -135,8 +135,12 @@ release 1.1 outcome) and the F10 record:
 
 Open at the head, beside the release's list:
 
-- run F12 has no verdict: its slew ECO, Vt recovery, GDS, hand-off views,
-  sign-off run and own checks at 6a66aa3 have not finished
+- run F12 has no verdict: its slew ECO at 6a66aa3 was stopped in its
+  route, whose router found 1,950 violations over the whole die for 40
+  rerouted nets (the stage fills the block again after the legalization,
+  which may move fill under kept wires; not verified), so the Vt recovery,
+  GDS, hand-off views, sign-off run and own checks of the mended flow have
+  not run
 - F12's tree stage read a mean `clk` insertion of 350.8 ps on its
   estimates, over the 350 ps target; the head's tree stage is not yet
   routed or signed off
