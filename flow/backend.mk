@@ -2,6 +2,7 @@ PFE_BACKEND_THREADS ?= 6
 PFE_ROUTE_THREADS   ?= 12
 PFE_ECO_REPAIR      ?= 1
 PFE_ROUTE_END_ITER  ?= 64
+PFE_SLEW_SHARE      ?= 0.98
 PFE_HANDOFF         ?= $(PFE_BUILD)/handoff
 PYTHON_EXE          ?= python3
 
@@ -10,7 +11,7 @@ PFE_SRAM_OFFSET_PS := 40
 PFE_CORNERS        := slow typical fast
 PFE_SIGNOFF_OUT    ?= build/signoff/pfe
 
-export PFE_BACKEND_THREADS PFE_SRAM_OFFSET_PS PFE_ECO_REPAIR PFE_ROUTE_END_ITER
+export PFE_BACKEND_THREADS PFE_SRAM_OFFSET_PS PFE_ECO_REPAIR PFE_ROUTE_END_ITER PFE_SLEW_SHARE
 
 .PHONY: cts grt route eco slew vt final handoff own-checks own-sims own-metrics backend bumps signoff
 
@@ -84,7 +85,7 @@ $(PFE_BUILD)/6_final.odb: $(PFE_BUILD)/stamps/eco2
 # Nets with a pin near the slew limit on the second round's route get buffers, and the nets
 # around them are routed again (see slew_eco.tcl).
 $(PFE_BUILD)/stamps/slew: $(PFE_BUILD)/6_final.odb pfe-force
-	$(call pfe_stamp,$(filter-out pfe-force,$^) $(PFE_FLOW)/settings.tcl $(PFE_FLOW)/corners.tcl $(PFE_FLOW)/eco_route.tcl $(PFE_FLOW)/slew_eco.tcl $(PFE_SDC),PFE_ROUTE_THREADS)
+	$(call pfe_stamp,$(filter-out pfe-force,$^) $(PFE_FLOW)/settings.tcl $(PFE_FLOW)/corners.tcl $(PFE_FLOW)/eco_route.tcl $(PFE_FLOW)/slew_eco.tcl $(PFE_SDC),PFE_ROUTE_THREADS PFE_SLEW_SHARE)
 
 $(PFE_BUILD)/6_slew.odb: $(PFE_BUILD)/stamps/slew
 	PFE_SLEW_STEP=extract $(OPENROAD) -log $(PFE_LOGS)/6_slew_extract.log $(PFE_FLOW)/slew_eco.tcl > /dev/null \
