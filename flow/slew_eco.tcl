@@ -3,17 +3,16 @@
 # end over the kit's 320 ps slew limit on the extraction of its route: in run F12 a scan-enable
 # net of 31 group buffers, 58 by 62 um, read 322.1 ps at FF at its far end with its BUFx24 driver
 # switching in 19 ps, which no stronger driver mends. Here every net with a pin over 98% of the
-# limit, at SS or FF, on the extraction of the last route has its far loads buffered, and only the
-# new cells' nets and their neighbors' are routed again.
+# limit, at SS or FF, on the extraction of the last route has its far loads buffered, and the
+# new cells' nets, their neighbors' and the nets on pins with M2 shapes are routed again.
 #
 # Steps, each a session of its own: extract, the parasitics of 6_final.odb; repair, the buffers,
 # the legalization, the incremental global route and the fill, written as slew_repaired.odb, or
-# 6_slew.odb itself when no pin is over; route, as in the ECO rounds (eco_route.tcl). A route that stops on
-# a pin without access point (DRT-1231) names it in slew_route_stopped.txt, and the retry step
-# routes the repaired database again with the wires of every named pin's cell stripped too, the
-# names of earlier stops kept: on F12 the router stopped once, on a scan-enable pin of tag
-# pipeline 0 that no change touched, 11 minutes in. The reroute step of the ECO rounds, which
-# routes the whole block again, is the last resort.
+# 6_slew.odb itself when no pin is over; route, as in the ECO rounds (eco_route.tcl). A route that
+# stops on a pin without access point (DRT-1231) names it in slew_route_stopped.txt, and the retry
+# step routes the repaired database again with the wires of every named pin's cell stripped too,
+# the names of earlier stops kept. The reroute step of the ECO rounds, which routes the whole
+# block again, is the last resort.
 source $::env(PFE_FLOW)/corners.tcl
 
 set step $::env(PFE_SLEW_STEP)
@@ -135,16 +134,30 @@ if {![dict size $over]} {
   exit 0
 }
 
-# PLANS
+# REPAIR
+# The global router keeps the shares of each layer's tracks that the ECO rounds keep free.
+remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.25
+global_route -start_incremental
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+pfe_read_sdc $::env(PFE_SDC)
+pfe_free_cases $::env(PFE_SDC)
 # The resizer would judge these nets on its own estimate of the wire, which finds them under the
 # limit (RSZ-0034 with nothing changed, on run F12's route), so each is split here: the loads
 # farther from the driver than half the farthest one are cut along the longer side of their box
 # into groups of at most eight, and each group gets a BUFx4f halfway between the driver and the
 # group's centroid, so that the wire is cut where a weak driver meets a long one too (a scan flop
-# drove a scan input 23 um away at 324.8 ps in F12). The plans are geometry only, so that the fill
-# around them can go before any estimate is made.
+# drove a scan input 23 um away at 324.8 ps in F12).
 set dbu [$block getDbUnitsPerMicron]
-set plans {}
 foreach {name net} $over {
   set driver {}
   set loads {}
@@ -178,57 +191,12 @@ foreach {name net} $over {
     set cy [expr {(double([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]]) / [llength $group] + $dy) / 2 / $dbu}]
     set pins [lmap load $group {
       set iterm [lindex $load 0]
-      list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+      get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }]
     puts "slew: $name, [llength $group] of [llength $loads] loads to a buffer at [format {%.1f %.1f} $cx $cy] um"
-    lappend plans [list $pins $cx $cy]
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $pins -location [list $cx $cy] \
+      -buffer_name slew_split -net_name slew_split_net
   }
-}
-
-# FILL AROUND THE PLANS
-# The routed database keeps its fill: only the filler and decap cells within 3 um of a planned
-# buffer, in its row and the rows above and below, are taken out, and the fill closes what the
-# legalization leaves of those gaps. Every other cell under a kept wire stays as the route saw it,
-# and the cells beside a new fill cell have their nets routed again, as those beside a new buffer.
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set fill_removed 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
-  set box [$inst getBBox]
-  foreach plan $plans {
-    lassign $plan pins cx cy
-    set x [expr {round($cx * $dbu)}]
-    set y [expr {round($cy * $dbu)}]
-    if {[$box xMax] >= $x - 3 * $dbu && [$box xMin] <= $x + 3 * $dbu
-        && [$box yMax] > $y - 1.5 * $row_height && [$box yMin] < $y + 1.5 * $row_height} {
-      odb::dbInst_destroy $inst
-      incr fill_removed
-      break
-    }
-  }
-}
-lappend figures slew_fill_removed $fill_removed
-
-# REPAIR
-# The global router keeps the shares of each layer's tracks that the ECO rounds keep free.
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-M7 0.25
-global_route -start_incremental
-estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
-}
-pfe_read_sdc $::env(PFE_SDC)
-pfe_free_cases $::env(PFE_SDC)
-foreach plan $plans {
-  lassign $plan pins cx cy
-  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [lmap pin $pins {get_pins [join $pin /]}] \
-    -location [list $cx $cy] -buffer_name slew_split -net_name slew_split_net
 }
 
 # LEGALIZE
@@ -246,16 +214,11 @@ detailed_placement
 foreach inst $fixed {
   $inst setPlacementStatus PLACED
 }
-if {[catch {global_route -end_incremental -congestion_report_file $reports/slew_congestion.rpt} message]} {
-  puts "check: FAIL global route after the slew repair left overflow: $message"
-  exit 1
-}
-pfe_fill
 
 # NETS ROUTED AGAIN
 # Every net on a new, resized or moved cell loses its wires, and so does every net of a cell
-# whose outline lies within 1 um of such a cell in the same row, new fill included, since a new
-# neighbor can take a pin's only access point (DRT-1231).
+# whose outline lies within 1 um of such a cell in the same row, since a new neighbor can take a
+# pin's only access point (DRT-1231).
 set added {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -263,15 +226,12 @@ foreach inst [$block getInsts] {
     lappend added $inst
   }
 }
-set rows [dict create]
-foreach inst [$block getInsts] {
-  dict lappend rows [[$inst getBBox] yMin] $inst
-}
 set nets [dict create]
-foreach new $added {
-  set near [$new getBBox]
-  foreach inst [dict get $rows [$near yMin]] {
-    set box [$inst getBBox]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  foreach new $added {
+    set near [$new getBBox]
+    if {[$box yMin] != [$near yMin] && $inst ne $new} continue
     if {[$box xMax] < [$near xMin] - $dbu || [$box xMin] > [$near xMax] + $dbu} continue
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -281,12 +241,46 @@ foreach new $added {
     }
   }
 }
+# Every net on a pin with an M2 shape loses its wires too, as in the ECO rounds (eco.tcl, NETS ON
+# PINS WITH M2 SHAPES): a kept wire that meets such a pin away from its access points stops the
+# router in a later session (DRT-1231), wherever on the die it lies.
+set m2_terms [dict create]
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          set layer [$box getTechLayer]
+          if {$layer ne "NULL" && [$layer getName] eq "M2"} {
+            dict set m2_terms [$master getName]/[$mterm getName] 1
+          }
+        }
+      }
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  foreach iterm [$inst getITerms] {
+    if {![dict exists $m2_terms $master/[[$iterm getMTerm] getName]]} continue
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
 dict for {name net} $nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
 lappend figures slew_changed_cells [llength $added] slew_rerouted_nets [dict size $nets]
+if {[catch {global_route -end_incremental -congestion_report_file $reports/slew_congestion.rpt} message]} {
+  puts "check: FAIL global route after the slew repair left overflow: $message"
+  exit 1
+}
+pfe_fill
 pfe_write_db $repaired
 set handle [open $reports/slew_repair_figures.tcl w]
 puts $handle [list set figures $figures]
