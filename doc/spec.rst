@@ -1941,11 +1941,12 @@ extraction of the second round's route, which judged the nets it changed on
 its own estimates. On run F12's route three pins ended at 320.4 to 324.8
 ps, two of them at the far end of a scan-enable net of 31 group buffers
 whose BUFx24 driver switches in 19 ps, so only a buffer helps. Only the new
-and resized cells move, and only their nets and their neighbors' nets are
-routed again. A route that stops on a pin without access point (DRT-1231)
-is retried twice, each time with the nets of every named pin's cell
-stripped, before the whole block is routed again; on F12 the route stopped
-once, on a scan-enable pin that no change touched. The far loads of a split
+and resized cells move. Their nets, their neighbors' nets and, as in the
+ECO rounds, every net on a pin with an M2 shape are routed again, since a
+kept wire on such a pin stops the router in a later session. A route that
+stops on a pin without access point (DRT-1231) is retried twice, each time
+with the nets of every named pin's cell stripped, before the whole block is
+routed again. The far loads of a split
 net are cut into groups of at most eight, each with a BUFx4f halfway
 between the driver and the group's centre, since the resizer's own repair
 judges these nets on its wire estimate and leaves them as they are. The Vt

@@ -22,7 +22,8 @@ Q rows are trials of the ECO's power recovery on F11's databases, of
 the ECO's first round on F12's route, and of the Vt recovery on F12's
 first round. The C rows are trials of the tree stage alone on F12's
 placement. The F12 rows are the stages of the
-twelfth pass, the release 1.2 pass of the head's RTL.
+twelfth pass, the first pass of the head's RTL, and the F13 rows those of
+the thirteenth, its pass with the tree stage of b9430f7.
 
 .. list-table::
    :header-rows: 1
@@ -753,6 +754,50 @@ twelfth pass, the release 1.2 pass of the head's RTL.
      - 75,775
      - 10,976.9
      - `twelfth pass <2026-12-25-twelfth-pass.rst>`_
+   * - F13 tree
+     - 9296076 (the stages' inputs equal a09cd77's)
+     - fresh clone with an empty build folder and the locked limits, to the tree; clk 324.7 ps mean and 48.9 ps skew at SS on the tree's estimates
+     - +13.2
+     - 0
+     - +8.7 (SS), +3.5 (FF)
+     - n/a
+     - n/a
+     - 73,080
+     - 10,753.8
+     - `thirteenth pass <2026-12-26-thirteenth-pass.rst>`_
+   * - F13 global route
+     - 9296076 (as above)
+     - global route and its repair
+     - +8.8
+     - 0
+     - -2.4 (SS), -13.2 (FF), before the ECO
+     - 0
+     - n/a
+     - 73,161
+     - 10,772.1
+     - `thirteenth pass <2026-12-26-thirteenth-pass.rst>`_
+   * - F13 route
+     - a09cd77 (as above)
+     - detailed route, 76 minutes at 14 threads; routed clk 313.6 ps mean and 48.8 ps spread at SS before the ECO
+     - -9.4 (flow's extraction)
+     - -16.8
+     - -8.5 (SS), -12.6 (FF)
+     - 0
+     - 0 router violations
+     - 73,161
+     - 10,772.1
+     - `thirteenth pass <2026-12-26-thirteenth-pass.rst>`_
+   * - F13 ECO, first round
+     - a09cd77 (as above)
+     - power recovery (798 cells), 2 nets split, repair and route with 30,038 nets rerouted, no router stop; routed clk 322.7 ps mean and 53.9 ps spread at SS
+     - +12.5 (flow's extraction of its route)
+     - 0
+     - +9.3 (SS), -5.9 (FF)
+     - 0
+     - 0 router violations
+     - 73,471
+     - 10,793.1
+     - `thirteenth pass <2026-12-26-thirteenth-pass.rst>`_
    * - Q5
      - F12's first-round database; Vt recovery stage in a session of its own
      - 46,134 LVT cells to RVT in place, no cell moved; sign-off's power check 58.083 to 57.648 mW

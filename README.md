@@ -24,32 +24,37 @@ sign-off run and the own checks in one `make signoff` (4 h 43 min at 14
 threads, record `runs/2026-12-23-tenth-pass.rst`). Release 1.0 is commit
 6a05b0f, run F5.
 
-**The head is not a release.** It carries the work toward release 1.2, an
-ECO-ready base: spare cells for a metal-only fix, the scan stitch capping
-scan-enable fanout, the MBIST fail path under test, tests for the two
-mutants that survived F10's draw, and the RTL mends of five reset and issue
-defects of release 1.1 and of a sixth, a register transfer whose data phase
-is open when `hresetn` falls alone (design review, section Reset and issue
-defects of release 1.1). Run F12, the release 1.2 pass of the head's RTL
-(fresh clone of 5f5a9d7 with an empty `build/`), has been through both ECO
-rounds: routed `clk` 348.0 ps mean and 58.7 ps spread at SS, setup +25.2 ps
-and hold +0.7 ps at FF on the flow's extraction, 5,382 hold buffers. A Vt
-recovery stage after the ECO gives LVT cells with setup slack their RVT
-twins in place (46,182 cells on F12), and sign-off's first run on that
-layout read 57.784 mW, within the 58.0 mW goal, with setup and hold met in
-every mode. That run failed five checks, which the head mends: three pins
-over the slew limit (a slew ECO stage now splits such nets on the route's
-extraction), the spare cells' supply pins on no net (grid and drop), spare
-flops undecided in the equivalence, and a bench monitor that judged the
-AHB outputs before reset had acted (gatesim). F12 was stopped in its slew
-ECO at commit 6a66aa3 and has no verdict. Its tree missed the target on the
-tree stage's estimates (mean 350.8 ps against 350 ps); the head's tree
-stage takes the mean on F12's placement to 324.7 ps with 48.9 ps of skew
-(trials C1 to C3, `runs/2026-12-25-tree-trials.rst`), which a later pass
-must carry through routing and sign-off. Records:
-`runs/2026-12-25-twelfth-pass.rst`, `runs/2026-12-24-power-trials.rst`
-(trials Q1 to Q5), `runs/2026-12-24-eleventh-pass.rst` and the trial
-records listed in `runs/runs.rst`.
+**The head is not a release, and no layout of its RTL has finished.** The
+last finished and signed-off layout is release 1.1 (commit c77a1e5, run
+F10), and its RTL has the six reset and issue defects that the head mends
+(design review, section Reset and issue defects of release 1.1): a
+register transfer whose data phase is open when `hresetn` falls alone is
+answered OKAY without its result; a transfer taken while `hresetn` is low,
+or up to the second `hclk` edge after its release, ends OKAY without being
+performed; with BANK_CAP 0 and prefetch entries waiting, MBIST never leaves
+its drain; at ISSUE_INTERVAL 1 or 0 waiting memory requests leave every
+second edge; the ready and valid outputs are still 1 at the first clock
+edge after their reset falls; and a falling `hresetn` at the edge that
+raises a register request can let the clk side perform the previous
+transfer. The head also carries the rest of the work toward release 1.2,
+an ECO-ready base: spare cells for a metal-only fix, the scan stitch
+capping scan-enable fanout, the MBIST fail path under test and tests for
+the two mutants that survived F10's draw.
+
+Run F13 is the pass of the head's RTL with the tree stage that meets the
+`clk` target (fresh clone with an empty `build/`, stages at a09cd77's
+inputs). Its tree read 324.7 ps mean and 48.9 ps skew at SS on the tree
+stage's estimates, and its route 313.6 ps mean and 48.8 ps spread on the
+route's extraction; after the first ECO round, setup +12.5 ps at SS and
+hold -5.9 ps at FF on the flow's extraction, which the second round
+repairs. F13 has not finished: its second ECO round, slew ECO, Vt
+recovery, GDS, hand-off views, sign-off run and own checks had not run
+when this was written, so it has no verdict (record
+`runs/2026-12-26-thirteenth-pass.rst`). Run F12, the pass before it, got
+through both ECO rounds and a first sign-off run that failed five checks,
+all mended at the head, and was stopped in its slew ECO (record
+`runs/2026-12-25-twelfth-pass.rst`; the trial records are listed in
+`runs/runs.rst`).
 Every figure in the table below is still release 1.1's.
 
 ## Targets
@@ -135,23 +140,23 @@ release 1.1 outcome) and the F10 record:
 
 Open at the head, beside the release's list:
 
-- run F12 has no verdict: its slew ECO at 6a66aa3 was stopped in its
-  route, whose router found 1,950 violations over the whole die for 40
-  rerouted nets (the stage fills the block again after the legalization,
-  which may move fill under kept wires; not verified), so the Vt recovery,
-  GDS, hand-off views, sign-off run and own checks of the mended flow have
-  not run
-- F12's tree stage read a mean `clk` insertion of 350.8 ps on its
-  estimates, over the 350 ps target; the head's tree stage is not yet
-  routed or signed off
+- no layout of the head's RTL has finished or been signed off (run F13
+  above); the slew ECO now strips the nets on pins with M2 shapes as the
+  ECO rounds do, which has not yet run on a routed database
 - the rule that takes out late delay buffers is written in the tree stage
-  and again in the ECO, the slew ECO's extract and route steps repeat the
-  ECO's, and its opening lines (database, constraints and parasitics) are
-  those of the route and global-route stages; the duplicate check lists
-  them, and the ECO and tree stages stay as they are so that F12's stamps
-  hold
+  and again in the ECO, the slew ECO's extract and route steps and its
+  strip of the nets on pins with M2 shapes repeat the ECO's, and its
+  opening lines (database, constraints and parasitics) are those of the
+  route and global-route stages; the duplicate check lists them, and the
+  ECO and tree stages stay as they are so that F13's stamps hold
 - the Vt recovery leaves hold in shift mode, where clk and hclk cross
   without the func constraints' false paths, and hold at TT to sign-off
+- `flow/metal_eco.tcl`, `flow/metal_eco.mk` and `signoff/pfe_metal_eco.toml`,
+  the draft metal-only stage for the release after 1.2, are outside `make
+  signoff` and CI; they run at the head (last changed at e96ab60), and
+  their draft of bf0e928 ran only as trials M1 and M2 on copies of F10's
+  final database (design review, section Metal-only changes on the routed
+  block)
 
 ## Building
 
