@@ -72,16 +72,21 @@ ECO rounds
      - no late delay buffer, no skew trim, 1 net split with 1 buffer, no port register moved; 510 cells changed, 23,448 nets on pins with M2 shapes stripped, 27,819 nets rerouted
    * - route
      - 0 router violations, no stop; 92 minutes for the round
-     - started at 01:14; running when this was written
+     - 0 router violations, no stop; 78 minutes for the round
    * - after, on the extraction of the round's route: setup at SS; hold at SS and FF
      - +12.5 ps; +9.3 and -5.9 ps (TNS -81.9 ps at FF)
-     - not yet
+     - +24.4 ps; +14.9 and +4.1 ps
    * - after: ``clk`` at SS (earliest, mean, latest, spread); at FF (mean, spread)
      - 296.2, 322.7, 350.0, 53.9 ps; 185.4, 35.8 ps
-     - not yet
+     - 296.7, 322.8, 351.5, 54.8 ps; 185.4, 36.0 ps
    * - after: cells, area, hold buffers; port registers from their mean
      - 73,471, 10,793.1 um2, 3,778; 19.5 ps
-     - not yet
+     - 73,969, 10,845.0 um2, 4,165; 19.8 ps
+
+The second round ended at 02:33 with the routed ``clk`` at 322.8 ps mean
+and 54.8 ps spread at SS, both within their targets on the route's
+extraction, and with setup and hold met at SS and FF on the flow's
+extraction.
 
 The slew ECO
 ------------
@@ -94,9 +99,9 @@ the block filled again after the legalization) and the stage at b97745e
 (fill out only in a window around each buffer) were run with
 ``PFE_SLEW_SHARE=0.95``: one net of 12 loads, ``net10791``, was over, and
 its buffer went to the nearest gap that holds it, 8.7 um from its plan.
-Both left all 159,947 fill cells of the block as they were, but the three
-beside the new buffer. The refill is not the cause, and b97745e was taken
-back at a09cd77.
+Both left all 159,947 fill cells of the block as they were, but those in
+the gap that the new buffer took. The refill is not the cause, and b97745e
+was taken back at a09cd77.
 
 What F12's slew ECO kept, and the ECO rounds never keep, are the wires of
 the nets on pins with M2 shapes, whose kept wires stop the router in a
@@ -106,11 +111,21 @@ review, section Metal-only changes on the routed block) routed 40 nets on
 a copy of F10's database with those wires kept and ended its first
 iteration with 1,017 violations over the die. At a09cd77 the slew ECO
 strips them (25,055 nets on the replay above), so that its route is an ECO
-round's route. That has not yet run on a routed database.
+round's route.
+
+On the second round's extraction F13's slew ECO found one net over 98% of
+the limit, ``net10957``, a scan-enable net of 31 group buffers as in F12,
+with seven pins at 320.7 to 341.6 ps (``scan_en_group_298/A`` the worst).
+Its 17 farther loads went to three BUFx4f in groups of six, six and five;
+the repair changed 3 cells and stripped the wires of 25,077 nets, and its
+route began at 02:37 at 14 threads.
 
 What was not run
 ----------------
 
-At the time of writing, the second ECO round was routing, and the slew
-ECO, the Vt recovery, the GDS, the hand-off views, the sign-off run and the
-own checks had not run. F13 has no verdict.
+The slew ECO's route was still running when this record was written, and
+the landing stops every run. The Vt recovery, the GDS, the hand-off views, the
+sign-off run and the own checks have not run on F13, and it has no
+verdict. Every stage up to the second ECO round holds its stamp at
+a09cd77, so the pass goes on from the slew ECO with the same ``make
+signoff`` command in the same clone, wherever its databases survive.

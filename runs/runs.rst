@@ -798,6 +798,28 @@ the thirteenth, its pass with the tree stage of b9430f7.
      - 73,471
      - 10,793.1
      - `thirteenth pass <2026-12-26-thirteenth-pass.rst>`_
+   * - F13 ECO, second round
+     - a09cd77 (as above)
+     - 1 net split, slew, setup and hold repair, route with 27,819 nets rerouted, no router stop; routed clk 322.8 ps mean and 54.8 ps spread at SS
+     - +24.4 (flow's extraction of its route)
+     - 0
+     - +14.9 (SS), +4.1 (FF)
+     - 0
+     - 0 router violations
+     - 73,969
+     - 10,845.0
+     - `thirteenth pass <2026-12-26-thirteenth-pass.rst>`_
+   * - F13 slew ECO
+     - a09cd77 (as above)
+     - one scan-enable net with seven pins at 320.7 to 341.6 ps split with 3 buffers, 25,077 nets stripped; its route was running at the landing, so no verdict
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - 73,972
+     - n/a
+     - `thirteenth pass <2026-12-26-thirteenth-pass.rst>`_
    * - Q5
      - F12's first-round database; Vt recovery stage in a session of its own
      - 46,134 LVT cells to RVT in place, no cell moved; sign-off's power check 58.083 to 57.648 mW

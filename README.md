@@ -44,12 +44,13 @@ the two mutants that survived F10's draw.
 Run F13 is the pass of the head's RTL with the tree stage that meets the
 `clk` target (fresh clone with an empty `build/`, stages at a09cd77's
 inputs). Its tree read 324.7 ps mean and 48.9 ps skew at SS on the tree
-stage's estimates, and its route 313.6 ps mean and 48.8 ps spread on the
-route's extraction; after the first ECO round, setup +12.5 ps at SS and
-hold -5.9 ps at FF on the flow's extraction, which the second round
-repairs. F13 has not finished: its second ECO round, slew ECO, Vt
-recovery, GDS, hand-off views, sign-off run and own checks had not run
-when this was written, so it has no verdict (record
+stage's estimates, and after its second ECO round the routed `clk` read
+322.8 ps mean and 54.8 ps spread at SS on the route's extraction, with
+setup +24.4 ps at SS and hold +4.1 ps at FF on the flow's extraction and
+4,165 hold buffers. Its slew ECO split one scan-enable net with seven pins
+at 320.7 to 341.6 ps, and its route was still running at the landing, which
+stops every run: the Vt recovery, GDS, hand-off views, sign-off run and own
+checks have not run on F13, so it has no verdict (record
 `runs/2026-12-26-thirteenth-pass.rst`). Run F12, the pass before it, got
 through both ECO rounds and a first sign-off run that failed five checks,
 all mended at the head, and was stopped in its slew ECO (record
@@ -142,7 +143,11 @@ Open at the head, beside the release's list:
 
 - no layout of the head's RTL has finished or been signed off (run F13
   above); the slew ECO now strips the nets on pins with M2 shapes as the
-  ECO rounds do, which has not yet run on a routed database
+  ECO rounds do, and no route of it has finished yet
+- the second ECO round's slew repair leaves a scan-enable net of 31 group
+  buffers over the slew limit on the extraction of its route (F12 and F13),
+  which the slew ECO then splits at the cost of a route as long as a
+  round's
 - the rule that takes out late delay buffers is written in the tree stage
   and again in the ECO, the slew ECO's extract and route steps and its
   strip of the nets on pins with M2 shapes repeat the ECO's, and its
